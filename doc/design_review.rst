@@ -1,0 +1,161 @@
+Rangiora-RTX design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Rows 1 to 10
+are the faults found in that review. The changes that followed (credits,
+release requests, generations, timeout replay) were reviewed again, and rows
+S1 to S5 are the cases that this second review found. Every case was upheld,
+and the plan was fixed as the table says. The last column names the
+testbench run (by its plusargs) or the flow run in which you can see the case
+covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A completion appended before its large message is sent stores an end
+       more than 2^19 above ``una``. The serial compare reads it as covered,
+       and the next ACK that moves ``una`` releases it.
+     - high
+     - The completion is appended after the record of the message's last
+       FPDU and before that FPDU is sent, and the window plus one FPDU stays
+       below 2^19.
+     - test=review (completion end above 2^19), test=random
+   * - 2
+     - With more than 32 FPDUs outstanding, record 32 overwrites record 0.
+       Every group start then lies above hole 0, nothing is fetched and the
+       connection hangs.
+     - high
+     - An FPDU credit on ``rec_`` (now 28, see S1), and a head group per
+       connection that holds ``rec_ready`` low rather than overwrite a live
+       record.
+     - test=review
+   * - 3
+     - The last FPDU is lost with nothing SACKed above it, so there is no
+       hole. A timeout clears the flags, finds no hole and resends nothing.
+     - high
+     - A timeout requests the FPDU that holds ``una``, whatever the hole
+       count.
+     - test=review, test=timeout
+   * - 4
+     - A ninth completion on one connection stalls ``rec_`` for the whole
+       port for a round trip. With acceptance waiting on ``fch_ready``, the
+       loop through the DMA engine, the framer, the transmit pipeline and
+       ``rec_`` can deadlock.
+     - high
+     - A credit of eight completions per connection, returned with each
+       ``cpl_`` transfer. Acceptance no longer waits on ``fch_ready``. With
+       no room for a fetch, the event updates the scoreboard and leaves its
+       hole unrequested.
+     - test=timeout, test=workload
+   * - 5
+     - Lookups read the banks on even cycles, where appends also wrote them.
+       Events on one connection accepted in cycles 0 and 3 collide on the
+       scoreboard port and miss the one-deep bypass.
+     - medium
+     - Events are accepted only on even cycles of a free-running phase bit,
+       and appends write the banks on odd cycles.
+     - test=sameconn
+   * - 6
+     - A core reset in mid-payload leaves the DMA engine part way through an
+       FPDU. The framer takes its next beat as a first beat and misframes
+       every later FPDU.
+     - medium
+     - ``pay_`` and ``frm_`` carry a first-beat bit. After a core reset the
+       framer discards beats until a first beat, and drops payload for closed
+       connections.
+     - test=core_reset
+   * - 7
+     - ``Open`` wrote only the scoreboard, so stale or power-up coarse index
+       words survived. A reopened connection's lookup picked a stale group
+       and fetched a stale record.
+     - medium
+     - ``Open`` also writes the coarse index word with every group invalid
+       and clears the record tail, head group and completion ring state.
+     - test=commands
+   * - 8
+     - The kit's SRAM models OR each write into the word, and the 64x256 model
+       is empty. A rewritten scoreboard word keeps old ones in simulation.
+     - medium
+     - A behavioural model of each macro type, in which a write replaces the
+       word, is used in every simulation.
+     - every simulation (the project's SRAM models), test=review
+   * - 9
+     - One insertion stall per FPDU sends a beat into the staging macros.
+       Every later beat then needs a write and a read of the single-port
+       macros, and resends run at half rate (256 Gb/s).
+     - medium
+     - A two-beat register skid absorbs insertion cycles. The staging macros
+       take beats only while ``frm_ready`` is low, and drain at one beat a
+       cycle with ``pay_ready`` low before cut-through resumes.
+     - test=framer, test=workload
+   * - 10
+     - Appends at one every four cycles (250 M/s) fall short of 64-byte RDMA
+       Writes at line rate (287 M FPDUs/s plus their completions).
+     - medium
+     - Record tails move to a register array, banks are written on odd
+       cycles, and only a group-opening record does a read-modify-write of
+       the coarse index. Records are taken every two cycles, with
+       completions beside them.
+     - test=workload
+   * - S1
+     - With 32 FPDU credits, a new record overwrote the coarse index entry of
+       a group that still held live records, and the connection hung.
+     - high
+     - A credit of 28 FPDUs with the 32-slot ring, so the group being opened
+       never holds an unacknowledged record.
+     - test=review
+   * - S2
+     - A release request that waited in the queue compared a later
+       completion against its old ``una`` and released it early.
+     - high
+     - Each release request stores the ring tail at the time it is queued,
+       and the walk stops there.
+     - test=review
+   * - S3
+     - Payload fetched before a close was framed on the reopened connection.
+     - medium
+     - A generation number per ``Open``, carried by fetch requests and echoed
+       with the payload. The framer drops payload of another generation, and
+       ``Open`` waits for the release queue to drain.
+     - test=commands, test=review
+   * - S4
+     - A timeout refused by a full fetch queue on a connection with no holes
+       was lost, because no later event requests ``una``.
+     - high
+     - A pending-timeout bit per connection, and a timeout replay in a free
+       event slot.
+     - test=timeout
+   * - S5
+     - Stale records left in a partly filled group matched a lookup.
+     - high
+     - A group-opening record clears the other three slots of its group.
+     - test=review
+
+The first review recomputed these budgets and found them to close: the macro
+area of 29,754 um², a core of 247 by 284 um at about 55% utilization, six
+166.6 um macros each in its own column with 10 to 12 um pin channels, the
+pin count of each edge, a derated SRAM clock-to-output of about 249 ps and
+setup of 57 ps with every read registered at the macro, and ``fch_valid`` in
+cycle 9 of the 10 allowed. U1 closes only with a carry-save compare, since
+it is estimated at 790 ps if built plainly. The clock insertion delay from a
+west pin to the far east corners is estimated at 310 to 360 ps against 350
+ps, so the clock pin and root are placed with care. The pin counts in the
+specification are taken from the RTL port list, which has the generation
+fields added after the second review.
+
+The first review did not check static IR drop, congestion beyond track
+counts, hold on the macro inputs, or the APB command handshake cut by a core
+reset. The sign-off run covers static IR drop and hold at the macro inputs
+at SS and FF. The placement run covers congestion through its global routing
+overflow, and the sign-off run through detailed routing. The test=core_reset
+run covers the handshake cut by a core reset.
+
+The testbench and the flow runs named here do not exist yet in this
+revision, so no row is yet shown to be covered.

@@ -1,0 +1,807 @@
+Rangiora-RTX specification
+==========================
+
+Rangiora-RTX is the TCP retransmit and recovery engine of one port of a
+400 GbE iWARP RDMA NIC. Each NIC port has its own instance, which serves 256
+cached connections. The engine takes ACK events from the receive pipeline,
+keeps the SACK holes of each connection, asks the host DMA engine for the
+payload of each lost MPA FPDU, frames that payload again and holds back send
+completions until the cumulative ACK covers them.
+
+The block, ``rangiora_rtx``, is hardened as one level and closed flat on
+ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and about
+50,000 standard cells (estimate). The ports, the registers and the behaviour
+that you see at them are given in the interface specification. This document
+gives the structure behind them and derives the sizes and margins of the
+layout.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Macros
+   * - ACK normalizer
+     - Registers the event, drops SACK blocks that are empty or lie outside
+       2^19 bytes above the cumulative ACK, converts the rest to 20-bit
+       offsets, and sorts and merges them. It holds no state.
+     - none
+   * - SACK scoreboard
+     - Keeps ``una``, the SACKed ranges and the requested flags of each
+       connection in one 256-bit word, updated by a read-modify-write.
+     - 2 x 256x128
+   * - Hole-to-record lookup
+     - Picks the hole to request, finds the record of the FPDU that holds its
+       start, and queues a fetch request. The transmit pipeline fills the
+       records over ``rec_``.
+     - 4 x 2048x39 (records), 2 x 256x128 (coarse index)
+   * - Resend framer
+     - Rebuilds the MPA header, the markers, the pad and the CRC32c around
+       the payload returned by the DMA engine.
+     - 2 x 64x256 (staging)
+   * - Completion holdback
+     - Keeps eight completions per connection and releases them in order
+       once ``una`` covers them.
+     - 2 x 2048x39
+   * - Control
+     - APB registers, the command crossing into ``clk``, the options words
+       and the open flags.
+     - 1 x 256x64
+
+An ACK event enters at the west edge and reads the scoreboard and the coarse
+index. The scoreboard update then selects one hole, whose start is matched
+first against the coarse index and then against one group of four records.
+The fetch request leaves at the south edge. The DMA engine returns the
+payload at the south edge, the framer builds the FPDU and sends it from the
+east edge. When the update moves ``una``, a release request goes to the
+completion holdback, which sends covered completions from the east edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - Every unit and every SRAM
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB registers and the APB side of the command handshake
+
+Commands cross from ``pclk`` to ``clk`` with a four-phase request and
+acknowledge handshake through two-flop synchronizers. The command data
+(operation, connection, ``ISN`` and the options word) is held stable from
+the request until the acknowledge, so it crosses without synchronizers. Its
+paths carry a maximum delay of one ``clk`` period instead of a false path.
+The core reset state also crosses into ``pclk`` through a two-flop
+synchronizer. There is no other crossing. Clock gates, synchronizers and
+SRAMs sit behind wrapper modules.
+
+Resets
+------
+
+Each reset pin is synchronized into its own clock and then acts
+synchronously, because the ASAP7 scan flop has no asynchronous reset. The
+interface specification gives the pin timing and the pulse-width rule.
+
+A core reset acts alone as follows:
+
+- Every connection is closed and its pending-timeout bit is cleared.
+- Events in the pipeline, the fetch queue, the release queue, the payload
+  skid and staging buffer and the completion output are emptied.
+- The phase bit is 0 in the first cycle after the reset, and cycles with the
+  phase bit at 0 are event slots, so that cycle is a slot.
+- The framer discards ``pay_`` beats until one with ``pay_first`` set.
+- The per-connection register arrays (record tail, head group, completion
+  ring head and count) and the SRAM contents are left as they are. ``Open``
+  initializes them for its connection.
+- The APB side keeps running. It sees the core reset two to three ``pclk``
+  cycles late at both edges, aborts a command in progress, and ends every
+  ``CMD`` access with ``apb_pslverr`` while it sees the core in reset.
+
+An APB reset acts alone as follows:
+
+- The APB registers are cleared and ``apb_pready`` is low.
+- The core runs on, with every connection and all traffic unchanged.
+- A command that the core had captured completes. One that it had not
+  captured is lost. Busy stays set after the reset while the core still
+  holds the acknowledge of an earlier command.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - During an APB reset
+   * - ``ack_``, ``rec_``, ``pay_``
+     - ready low
+     - unchanged
+   * - ``fch_``, ``frm_``, ``cpl_``
+     - valid low
+     - unchanged
+   * - ``apb_``
+     - answers, ``CMD`` ends with ``apb_pslverr``
+     - ``apb_pready`` low
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` and ``shift``, with one set of
+constraints for each. In ``func`` both ``scan_enable`` and ``scan_mode`` are
+0. In ``shift`` both are 1 and both clocks run at 10 ns.
+
+Every flop is on a scan chain. There are 16 chains, one on ``pclk`` and 15
+on ``clk``, and no chain mixes clocks. ``scan_enable`` selects the scan path
+of every flop and holds every clock gate open. ``scan_mode`` connects each
+reset pin straight to the logic behind it, bypassing the synchronizer, so
+that the reset is controllable from the tester. The chains are stitched by
+location after the first global placement.
+
+Sequence space and credits
+--------------------------
+
+Every stored sequence value is the low 20 bits of the TCP sequence number,
+and every comparison is serial, relative to the connection's ``una``. Only
+``una`` is held as a full 32-bit value, and a fetch request rebuilds the full
+sequence number from it. The comparisons are exact because the transmit
+pipeline keeps the preconditions listed in the interface specification. The
+outstanding window plus one FPDU stays below 2^19 bytes, and a message's
+completion is appended after the record of its last FPDU and before that
+FPDU is sent, so a stored completion end is never more than 2^19 above
+``una``.
+
+The transmit pipeline holds two kinds of credit per connection. It may have
+28 unacknowledged FPDUs and eight unreleased completions, and gets the
+credits back as ``una`` advances and with each ``cpl_`` transfer. The ring
+holds 32 records, and a record that opens a group of four clears the other
+three slots of its group. With at most 28 FPDUs unacknowledged, their records
+fill at most the seven groups behind the new record, so the group being
+opened never holds an unacknowledged record. The record of a 29th FPDU would
+sit in the last slot of that group and be cleared.
+
+The engine never overwrites a live record or completion. A group-opening
+record is held with ``rec_ready`` low while its group is the connection's
+head group and holds a valid record. Under the credit precondition this
+lasts only until the engine has processed the ACK that returned the credit.
+A completion is held while the connection's ring is full, which only a
+broken credit precondition can cause.
+
+Each ``Open`` carries a 10-bit generation number, stored in the options word
+and in the scoreboard word. Every fetch request carries the generation of its
+connection on ``fch_gen``, and the DMA engine echoes it on ``pay_gen``. The
+framer drops payload whose generation differs from the options word, so
+payload fetched before a close is never framed on a reopened connection.
+
+Pipeline
+--------
+
+Events are accepted only in slot cycles, every second cycle of a free-running
+phase bit. The slots of the single-port macros follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Odd cycles
+     - Even cycles
+   * - Scoreboard
+     - event reads
+     - event and ``Open`` writes
+   * - Coarse index
+     - event reads
+     - group-opening read-modify-writes, ``Open`` writes
+   * - Record banks
+     - append writes
+     - lookup reads
+   * - Completion ring
+     - release reads
+     - append writes
+
+An event accepted in cycle 0 moves through these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - event registered at the ``ack_`` pins
+   * - 1
+     - scoreboard and coarse index read, normalizer
+   * - 2
+     - read data registered at the macros
+   * - 3
+     - U1: stored boundaries rebased to the new ``una`` and compared with the
+       SACK blocks
+   * - 4
+     - U2: ranges merged and compacted, scoreboard write, hole select
+   * - 5
+     - group comparators on the hole start and on ``una``
+   * - 6
+     - record bank read
+   * - 7
+     - bank data registered
+   * - 8
+     - four record comparators, full sequence number rebuilt
+   * - 9
+     - ``fch_valid`` from the output register
+
+The scoreboard write falls three cycles after the read. A second event on the
+same connection, accepted in cycle 2, reads the old word in cycle 3 and takes
+the new one from a one-deep bypass from U2 to the U1 input. Events further
+apart read the written word. The requirements allow ten cycles from
+acceptance to the fetch request, and the pipeline uses nine.
+
+Scoreboard word
+~~~~~~~~~~~~~~~
+
+The word is split over two 256x128 macros at the same address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits, HOLES = 4
+     - Bits, HOLES = 5
+   * - ``una``, full sequence
+     - 32
+     - 32
+   * - boundaries b1 to b(2 x HOLES), offsets from ``una``
+     - 160
+     - 200
+   * - hole count
+     - 3
+     - 3
+   * - requested flag per hole
+     - 4
+     - 5
+   * - generation
+     - 10
+     - 10
+   * - total of 256
+     - 209
+     - 250
+
+Hole 0 starts at ``una``, SACKed ranges and holes alternate, and the last
+boundary is the highest SACKed byte. A 256-bit register holds the open flag
+of each connection, and another the pending-timeout bit.
+
+Lookup
+~~~~~~
+
+Record r of a connection is in bank r mod 4 at address connection x 8 + r/4,
+so the four records of a group share one address across the four banks. A
+record holds the 20-bit FPDU start, the 14-bit ULPDU length and a valid bit
+(35 of 39 bits). The coarse index word holds the start of the first record
+of each of the eight groups and a valid bit per group (168 of 256 bits). Two
+register arrays hold each connection's record tail (5 bits) and head group
+(3 bits).
+
+Eight comparators on the hole start pick the group, and eight more on
+``una`` set the head group. The four banks are read at the chosen group's
+address, and four comparators pick the record. A record that does not open a
+group writes its bank on an odd cycle. A group-opening record writes its own
+slot, clears the other three slots in the same odd cycle, and does a
+read-modify-write of the coarse index on two even cycles, so it takes four
+cycles.
+
+Completion holdback
+~~~~~~~~~~~~~~~~~~~
+
+Each connection has a ring of eight completions at address connection x 8 +
+slot, across two 2048x39 macros (20-bit end, 55-bit cookie and a valid bit,
+76 of 78 bits). A register array holds the ring head and count. When an
+event moves ``una``, a release request with the connection, the new ``una``
+and the ring tail at that moment enters the release queue. The release
+engine takes the requests in order and walks the ring from its head. It stops
+at the first completion that ``una`` does not cover, or at the stored tail,
+so a completion appended after the request waits for a later one.
+
+Framer
+~~~~~~
+
+The framer reads the connection's options word and open flag at the first
+beat of each FPDU. It inserts the 2-byte MPA header, the markers, the pad and
+the CRC through a 512-bit byte shifter. The CRC32c is computed 64 bytes a
+cycle. Its data XOR tree is pipelined, and only the 32-bit state is in the
+loop. The framer takes one beat a cycle, except in a cycle in which it
+inserts bytes, and ``pay_ready`` follows it through a two-beat register skid.
+
+The staging buffer holds 64 beats as two 256-bit halves in the two 64x256
+macros, and the beat sideband in a register array beside them. It takes
+beats only while ``frm_ready`` is low. When ``frm_ready`` returns, the
+buffer drains at one beat a cycle with ``pay_ready`` low, because its macros
+are single port, and then cut-through resumes.
+
+Commands
+~~~~~~~~
+
+A command takes one event slot and one append slot in the core. ``Open``
+first closes the connection as ``Close`` does and waits until the release
+queue is empty, so that no release request of the old connection acts on the
+new ring. It then writes the options word, writes the scoreboard word with
+``una`` at ``ISN`` and the generation, writes the coarse index word with
+every group invalid, clears the record tail, head group and completion ring
+state, and sets the open flag last.
+
+Backpressure
+------------
+
+An event is accepted only when the release queue has room for a request from
+it and from each event ahead of it in the pipeline. When ``cpl_ready`` stays
+low, the release queue fills and ``ack_ready`` falls. With ``cpl_ready`` high,
+an event is accepted in every slot that no command takes.
+
+Acceptance never waits on ``fch_ready``. When the fetch queue (eight
+requests) has no room for the events in flight, an event still updates the
+scoreboard, requests nothing and leaves its hole's flag clear, so a later
+event asks again. A timeout event refused this way sets the connection's
+pending-timeout bit. In a slot that no command or ACK event takes, the lowest
+connection with the bit set gets a timeout replay. A connection with no holes
+would otherwise lose the timeout, because no later event would request its
+``una``. Because acceptance does not depend on the DMA engine, the loop
+through the DMA engine, the framer, the transmit pipeline and ``rec_`` cannot
+deadlock.
+
+No output depends on an input port in the same cycle, and every ready and
+valid output is decoded from registers by a few gates at most.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Area (um²)
+   * - record banks 0 to 3
+     - fakeram7_2048x39
+     - 4
+     - 2048 x 39
+     - 20.33 x 166.6
+     - 13,547.9
+   * - completion ring, low and high halves
+     - fakeram7_2048x39
+     - 2
+     - 2048 x 39
+     - 20.33 x 166.6
+     - 6,774.0
+   * - scoreboard, low and high halves
+     - fakeram_256x128
+     - 2
+     - 256 x 128
+     - 16.72 x 84.0
+     - 2,809.0
+   * - coarse index, low and high halves
+     - fakeram_256x128
+     - 2
+     - 256 x 128
+     - 16.72 x 84.0
+     - 2,809.0
+   * - connection options
+     - fakeram_256x64
+     - 1
+     - 256 x 64
+     - 16.72 x 42.0
+     - 702.2
+   * - payload staging, low and high halves
+     - fakeram7_64x256
+     - 2
+     - 64 x 256
+     - 33.25 x 46.8
+     - 3,112.2
+   * - total
+     -
+     - 13
+     -
+     -
+     - 29,754.2
+
+Every macro is single port, and every read is registered at the macro. The
+kit's Verilog models of these macros OR each write into the word, and the
+64x256 model is empty. Every simulation uses the project's own behavioural
+model of each type instead, in which a write replaces the word.
+
+The kit gives these macros a typical view only, at 0.7 V and 25 C. The four
+types share the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty, typical
+     - With the SS late derate of 1.144
+   * - clock to read data
+     - 218 ps
+     - 249 ps
+   * - setup of address, data and enables
+     - 50 ps
+     - 57 ps
+   * - hold of address, data and enables
+     - 50 ps
+     -
+   * - minimum clock period
+     - 157 ps
+     -
+
+These figures are estimates, because they rest on typical-only models. Each
+input needs about 50 ps of hold at every corner, which takes a few delay
+buffers per pin in the macro's channel.
+
+Holes per connection
+--------------------
+
+``HOLES`` is a parameter of the top (the ``RTX_HOLES`` define), 3 to 5, with
+4 planned. It sets the scoreboard word, the U1 and U2 logic and the hole
+select, and moves the size more than any other choice. You set it after the
+first synthesis to the value that brings the instance count nearest 50,000,
+and then fix the outline from the measured cell area. When an event
+would leave more than ``HOLES`` holes, the lowest ``HOLES`` are kept and the
+SACK information above them is dropped.
+
+Floorplan
+---------
+
+Utilization is cells, taps and macros over the core, and the requirements
+start it at 56%. The core area is therefore
+
+   A_core = (A_macro + A_cell + A_tap) / 0.56
+
+With the macro area of 29,754 um², about 9,000 um² of cells for 50,000
+instances and about 500 um² of taps, the core is about 70,100 um². At a
+height-to-width ratio of 1.15 that is about 247 um wide and 284 um tall.
+These figures are estimates until synthesis measures the cell area. The
+outline is fixed at RTL freeze from that measurement.
+
+The six 2048x39 macros are 166.6 um tall, 59% of the core height, so no two
+of them can be stacked. Each gets its own column, and the six columns take
+122 um of the 247 um width. The four 84 um scoreboard and coarse index
+macros stand in one row, which fits in the 117 um above the record banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Reason
+   * - west strip
+     - event register, normalizer, record append logic
+     - ``ack_`` and ``rec_`` arrive on the west edge, and both feed the
+       macro reads of the next cycle
+   * - north-west
+     - scoreboard and coarse index macros as two facing pairs, with U1, U2
+       and the group comparators between them
+     - both are read in cycle 1 from the event register, and the U2 to U1
+       bypass must stay short
+   * - south-centre
+     - record banks as two facing pairs
+     - the address pins at the top of each bank face the group comparators,
+       and the read data at the bottom leaves by the ``fch_`` pins
+   * - north-east
+     - completion ring pair facing the release logic
+     - the ``cpl_`` pins are at the north end of the east edge
+   * - south-east
+     - staging macros by the ``pay_`` pins, framer between them and the
+       ``frm_`` pins
+     - payload goes from the south edge to the east edge with no detour
+   * - north-centre
+     - options macro, APB logic and the command crossing
+     - by the north pins
+
+Every macro has all its pins on one long edge, on M4. Macros are placed in R0
+or MY only, with the pins of a facing pair towards a common channel of 10 to
+12 um, sized for the routing and hold buffers of both. Macros and pins are
+placed by scripts that find them by name and by port prefix.
+
+The pin counts come from the port list of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+     - Pitch per pin
+   * - west
+     - ``clk``, ``rst_n``, ``ack_``, ``rec_``
+     - 358
+     - 284 um
+     - 0.79 um
+   * - south
+     - ``fch_``, ``pay_``
+     - 653
+     - 247 um
+     - 0.38 um
+   * - east
+     - ``frm_``, ``cpl_``
+     - 629
+     - 284 um
+     - 0.45 um
+   * - north
+     - ``pclk``, ``presetn``, ``apb_``, ``scan_``
+     - 117
+     - 247 um
+     - 2.1 um
+
+The densest edge, south, has about eight M5 tracks (48 nm pitch) for each
+pin.
+
+Power grid and clock tree
+-------------------------
+
+The grid has M1 and M2 followpins along the rows, M5 and M6 straps, and M7
+straps that carry the block's supply pins. The macros connect from their M4
+rails to the M5 straps, and every macro is crossed by at least two M5 straps
+of each net. M8 and M9 are left to the top, which crosses the M7 straps with
+its own grid. Signals route on M1 to M7.
+
+The clock pin ``clk`` is on the west edge at mid-height. The tree has its
+trunk on M5 to M7 only, 60 ps transition on clock nets at every corner, at
+most 80 ps skew and at most 350 ps insertion delay. The SRAM clock pins are
+balanced with the registers on one tree. From a west pin to the far east
+corners the insertion delay is estimated at 310 to 360 ps, so the root is
+placed near the centre of the sinks and the pin-to-root wire runs on M7. The
+``pclk`` tree is small and stays in the north-centre region.
+
+Timing grade
+------------
+
+A script applied at build time writes the grade into the constraints, and
+every flow step that times the design uses the same derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Applies to
+     - Early
+     - Late at SS
+     - Late at FF
+   * - cells
+     - 0.95
+     - 1.092 (5% OCV and 4% aging)
+     - 1.05
+   * - nets
+     - 0.95
+     - 1.05
+     - 1.05
+   * - SRAM macros, typical view only
+     - 0.90
+     - 1.144 (10% and 4% aging)
+     - 1.10
+
+The maximum transition is 120 ps on data nets and 60 ps on clock nets. Setup
+binds at SS, 0.63 V and 100 C, and has 30 ps uncertainty. Hold is checked at
+SS and FF with 10 ps uncertainty. At most 35% of instances may be SLVT, so
+the aging derate cannot be bought back by Vt swaps alone.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register is a DFFHQNx1 (LVT) from the kit's SS Liberty, at 60 ps clock
+transition and light load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Typical or SS figure
+     - Derated
+   * - register clock to output
+     - 79 ps
+     - 86 ps
+   * - register setup
+     - 14 ps
+     - 15 ps
+   * - macro clock to read data
+     - 218 ps
+     - 249 ps
+   * - macro setup
+     - 50 ps
+     - 57 ps
+
+From the 1000 ps period less 30 ps uncertainty, the time left for logic and
+wire is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left for logic and wire
+   * - register to register
+     - 869 ps
+   * - register to macro
+     - 827 ps
+   * - macro to register
+     - 706 ps
+
+These figures leave out skew. Up to the 80 ps skew limit can fall against a
+path. Port paths count from the mean clock arrival at the registers, and
+their budgets are in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Left
+     - Logic on the path
+   * - 0
+     - ``ack_`` pins to event register
+     - 505 ps
+     - input buffers only
+   * - 1
+     - event register to scoreboard and coarse index
+     - 827 ps
+     - select among command, event and replay, wire to the north-west
+   * - 1
+     - event register to normalizer register
+     - 869 ps
+     - three subtractions, window test, sort and merge
+   * - 2
+     - macros to read register
+     - 706 ps
+     - none, the register is at the macro pins
+   * - 3
+     - U1
+     - 869 ps
+     - bypass select, rebase, compare
+   * - 4
+     - U2 to scoreboard write
+     - 827 ps
+     - merge, compact, hole select
+   * - 5
+     - group comparators
+     - 869 ps
+     - sixteen 20-bit serial compares
+   * - 6
+     - group register to record banks
+     - 827 ps
+     - address select, wire to the top of the banks
+   * - 7
+     - banks to bank register
+     - 706 ps
+     - none
+   * - 8
+     - record comparators
+     - 869 ps
+     - four compares, 32-bit sequence rebuild
+   * - 9
+     - output register to ``fch_`` pins
+     - 434 ps
+     - output buffers only
+
+U1 is the tightest stage. Built plainly it is estimated at 790 ps, which
+leaves less than the skew limit, so U1 rebases and compares in carry-save
+form and takes one carry chain off the path. No stage has been synthesized
+yet, so every logic delay here is an estimate.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Capacity
+     - Needed
+     - Margin
+   * - ACK events
+     - 500 M/s, one every two cycles, also on one connection
+     - 490 M/s of timestamped SACK ACKs
+     - 2%
+   * - records, every fourth opening a group
+     - 400 M/s, four records in ten cycles
+     - 287 M/s, 64-byte RDMA Writes at 400 GbE
+     - 39%
+   * - completions, beside the records
+     - 500 M/s
+     - 287 M/s, one per message
+     - 74%
+   * - framed FPDUs of 84 bytes (64-byte RDMA Write)
+     - 500 M/s, two beats each
+     - 287 M/s
+     - 74%
+   * - ACK to fetch request
+     - 9 cycles
+     - 10 cycles
+     - 1 cycle
+
+The ACK rate holds only while ``cpl_ready`` is high and no commands take
+slots. A 64-byte RDMA Write is one FPDU of 84 bytes (2-byte MPA header,
+14-byte DDP and RDMAP header, 64 bytes of data and the CRC), which with the
+TCP, IP and Ethernet overhead takes 174 bytes on the wire. The testbench run
+test=workload measures the ACK interval and test=latency the ACK-to-fetch
+time. Neither has been run yet.
+
+Static IR drop
+--------------
+
+The limit is 2% of the supply on each rail, 14 mV at the 0.70 V of the
+typical corner at which the drop is computed. The feed points are on the M7
+straps, where an M8 grid of the top would cross them. The macro power is
+fixed by the requirements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Current each at 0.70 V
+     - Power total
+   * - fakeram7_2048x39
+     - 6
+     - 3.0 mW
+     - 4.3 mA
+     - 18.0 mW
+   * - fakeram_256x128
+     - 4
+     - 2.0 mW
+     - 2.9 mA
+     - 8.0 mW
+   * - fakeram7_64x256
+     - 2
+     - 2.0 mW
+     - 2.9 mA
+     - 4.0 mW
+   * - fakeram_256x64
+     - 1
+     - 1.2 mW
+     - 1.7 mA
+     - 1.2 mW
+   * - total
+     - 13
+     -
+     -
+     - 31.2 mW
+
+The macros draw 44.6 mA per rail. The six 2048x39 columns carry the densest
+load, 0.89 W/mm² over their own area, against 0.45 W/mm² for all macro power
+spread over the core. The cell power comes from the activity of the
+test=workload run, which does not exist yet, so the total drop is not known.
+The sign-off run computes it.
+
+Figures still to be measured
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value here
+     - Measured by
+   * - cell area and instance count
+     - 9,000 um², 50,000 (estimate)
+     - synthesis
+   * - ``HOLES`` and core outline
+     - 4, 247 x 284 um
+     - synthesis, fixed at RTL freeze
+   * - U1 delay
+     - 790 ps plain (estimate)
+     - synthesis and the placement run
+   * - clock insertion delay and skew
+     - 310 to 360 ps (estimate)
+     - sign-off run
+   * - static IR drop
+     - macros only known
+     - sign-off run
+   * - ACK interval, ACK to fetch
+     - 2 cycles, 9 cycles
+     - test=workload, test=latency
+   * - macro timing
+     - 249 ps and 57 ps derated
+     - stays an estimate, from typical-only models
