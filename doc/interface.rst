@@ -80,7 +80,8 @@ The engine relies on these preconditions of the transmit pipeline:
 - A message's completion is appended after the record of the message's last
   FPDU and before that FPDU is sent.
 - Each ``Open`` of a connection uses a generation number that differs from
-  the one of its previous ``Open``.
+  that of every earlier ``Open`` whose payload can still arrive. Counting up
+  modulo 1024 for each connection meets this.
 
 ACK events
 ----------
@@ -133,11 +134,13 @@ Acceptance
 ~~~~~~~~~~
 
 The engine has one event slot every second cycle, given by a phase bit that
-toggles in every cycle and is 0 in the first cycle after a core reset.
-``ack_ready`` is high only in slot cycles, and only when the release queue
-has room for every event in flight and no command or timeout replay takes the
-slot. A command's slot has priority over an ACK event, and an ACK event over a
-timeout replay. With ``cpl_ready`` high and no commands, an event is accepted
+toggles in every cycle and is 0 in the first cycle after a core reset. The
+slots are the cycles in which the phase bit is 0. ``ack_ready`` is high only
+in slot cycles, and only when the release queue has room for every event in
+flight and no command takes the slot. A command's slot has priority over an
+ACK event. A timeout replay takes only a slot in which no ACK event is
+transferred, so ``ack_ready`` can be high in a slot that a replay then
+takes. With ``cpl_ready`` high and no commands, an event is accepted
 in every slot, one every two cycles, whether or not the events are on one
 connection. Acceptance never waits on ``fch_ready``.
 
@@ -247,18 +250,20 @@ Record and completion appends
 An append for a connection that is not open is consumed with no effect. A
 record goes into the next slot of the connection's ring. A record whose slot
 starts a group of four (slot 0, 4, 8 and so on) clears the other three slots
-of that group. Such a record is held, with ``rec_ready`` low, while its group
-is the connection's head group and holds a valid record. Under the credit
-precondition this can last only until the engine has processed the ACK that
-returned the credit.
+of that group. Such a record is taken, at most one more append can follow
+it, and ``rec_ready`` then stays low until the record is written. That takes
+four cycles, and longer while its group is the connection's head group and
+holds a valid record. Under the credit precondition the wait can last only
+until the engine has processed the ACK that returned the credit.
 
 A completion goes into the connection's ring of eight. With eight completions
 unreleased, the append is held with ``rec_ready`` low until one is released,
 which only a broken credit precondition can cause.
 
-Records that do not start a group and completions are taken at one every two
-cycles each, and a record and a completion can be taken in consecutive
-cycles. A record that starts a group takes four cycles.
+Records that do not start a group and completions are each taken at one
+every two cycles, so a stream that mixes them can reach one append per cycle.
+Records are written in even cycles, so a record taken in an even cycle costs
+one cycle more.
 
 Fetch requests
 --------------
@@ -504,7 +509,9 @@ The options word of a connection:
 ``apb_pslverr`` is set, and the access has no effect and reads zero, for:
 
 - an access to an offset not listed above, or a write to ``ID``;
-- an access to ``CMD`` while the core is in reset;
+- an access to ``CMD`` while the core is in reset as the APB side sees it.
+  The APB side sees the core reset start and end two to three ``pclk``
+  cycles after the core does;
 - a write to ``CMD``, ``ISN``, ``OPT_LO`` or ``OPT_HI`` while busy;
 - a write to ``CMD`` with an operation other than 1 to 4.
 
@@ -538,11 +545,46 @@ has finished. ``ISN``, ``OPT_LO`` and ``OPT_HI`` are read at the start.
      - ``Options write``
      - Writes ``OPT_HI`` and ``OPT_LO`` to the options word.
 
-Busy stays set while the core's acknowledge of an earlier command is still
-high, which can follow an APB reset. When the APB side sees a core reset, a
+``Open`` and ``Close`` wait for earlier release requests to drain, so busy
+can last as long as ``cpl_ready`` stays low. Busy also stays set while the
+core's acknowledge of an earlier command is still high, which can follow an
+APB reset. When the APB side sees a core reset, a
 command in progress is aborted: busy clears and aborted sets. Whatever the
 core had done of it, the core reset closes every connection. Aborted clears at
 the next write to ``CMD``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``scan_enable``
+     - 1
+     - in
+     - Shift enable of every scan flop and clock gate; 0 in functional mode
+   * - ``scan_mode``
+     - 1
+     - in
+     - Test mode: the reset pins drive the resets directly; 0 in functional
+       mode
+   * - ``scan_in``
+     - 16
+     - in
+     - Chain inputs; chain 15 is clocked by ``pclk``, chains 0 to 14 by
+       ``clk``
+   * - ``scan_out``
+     - 16
+     - out
+     - Chain outputs
+
+In shift mode both clocks run at 10 ns with ``scan_enable`` and ``scan_mode``
+high. The chains are stitched after placement, so the RTL ties ``scan_out``
+low and leaves ``scan_in`` unread.
 
 Requests that meet
 ------------------
