@@ -220,10 +220,10 @@ Scan
    * - ``scan_mode``
      - 1 for the whole test, in shift and capture. It connects each reset pin
        straight to the logic behind it, past the synchronizer.
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - the 15 chains on ``clk``
-   * - ``scan_in[15]``, ``scan_out[15]``
+   * - ``scan_in[0]``, ``scan_out[0]``
      - the chain on ``pclk``
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - the 15 chains on ``clk``
 
 Every flop is on one of the 16 chains, and no chain mixes clocks. Shift runs
 at 100 MHz with both clocks at 10 ns. Hold ``rst_n`` and ``presetn`` high

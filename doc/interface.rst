@@ -575,7 +575,7 @@ Scan
    * - ``scan_in``
      - 16
      - in
-     - Chain inputs; chain 15 is clocked by ``pclk``, chains 0 to 14 by
+     - Chain inputs; chain 0 is clocked by ``pclk``, chains 1 to 15 by
        ``clk``
    * - ``scan_out``
      - 16
