@@ -1,0 +1,391 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+
+set floorplan_def $result_dir/2_floorplan.def
+set placed_def $result_dir/3_place.def
+set failures 0
+
+proc report {name problems} {
+  global failures
+  if {[llength $problems]} {
+    incr failures
+    puts "FAIL $name: [llength $problems] problems, such as"
+    foreach problem [lrange $problems 0 4] { puts "  $problem" }
+  } else {
+    puts "PASS $name"
+  }
+}
+
+# Run one check, so that a check that cannot run fails
+proc check {name body} {
+  if {[catch {uplevel 1 [list report $name [uplevel 1 $body]]} message]} {
+    report $name [list "the check could not run: $message"]
+  }
+}
+
+# Read the placed design
+puts "check_floorplan: reading $placed_def"
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $placed_def
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# Plant known faults when a test case asks for them
+if {[info exists ::env(CHECK_FAULTS)]} {
+  puts "check_floorplan: planting the faults of $::env(CHECK_FAULTS)"
+  source $::env(CHECK_FAULTS)
+}
+
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+
+# Routing layers in the settings and in the layout
+check routing_layers {
+  set problems {}
+  if {$top_signal_layer ne "M7"} { lappend problems "top signal layer is $top_signal_layer" }
+  if {$top_supply_layer ne "M7"} { lappend problems "top supply layer is $top_supply_layer" }
+  lassign [split $signal_layers -] lowest highest
+  if {$highest ne $top_signal_layer || ![regexp {^M[1-7]$} $lowest]} {
+    lappend problems "signal layers are $signal_layers"
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        set layer [$wire getTechLayer]
+        if {$layer ne "NULL" && [regexp {^M(8|9)$} [$layer getName]]} {
+          lappend problems "[$net getName] has a wire on [$layer getName]"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[regexp {^M(8|9)$} [[$box getTechLayer] getName]]} {
+          lappend problems "pin [$bterm getName] is on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  set problems
+}
+
+# Aspect ratio of the core
+check aspect_ratio {
+  set ratio [expr {$core_height / $core_width}]
+  puts [format "  core %.3f x %.3f um, die %.3f x %.3f um, height over width %.3f" \
+    $core_width $core_height $die_width $die_height $ratio]
+  if {$ratio < 1.0 || $ratio > 1.3 || $core_aspect < 1.0 || $core_aspect > 1.3} {
+    list [format "height over width is %.3f, and %.3f in the settings" $ratio $core_aspect]
+  }
+}
+
+# Utilization at the floorplan: cells, taps and macros over the core
+check utilization {
+  set channel [open $floorplan_def]
+  set area 0.0
+  set count 0
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} { set inside 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} { error "no master $master_name in the libraries" }
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} { error "no components in $floorplan_def" }
+  set utilization [expr {$area / ($core_width * $core_height)}]
+  puts [format "  utilization %.2f%% at the floorplan, %d instances" [expr {100 * $utilization}] $count]
+  set problems {}
+  if {abs($utilization - 0.56) > 0.005 || $core_utilization != 0.56} {
+    lappend problems [format "utilization %.2f%% at the floorplan, %.2f in the settings" [expr {100 * $utilization}] $core_utilization]
+  }
+  set problems
+}
+
+# Macro count, orientation, grid and core
+check macros {
+  set problems {}
+  if {[llength $macros] != 13} { lappend problems "[llength $macros] macros, not 13" }
+  set grid [[$db getTech] getManufacturingGrid]
+  foreach inst $macros {
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} { lappend problems "$name is [$inst getOrient]" }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { lappend problems "$name is off the manufacturing grid" }
+    if {![$inst isFixed]} { lappend problems "$name is not fixed" }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+  }
+  set problems
+}
+
+# Keep-outs: no other macro and no standard cell within the halo of a macro
+check keep_outs {
+  set problems {}
+  set halo [expr {round($macro_halo * $dbu)}]
+  set zones {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend zones [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+      if {$first eq $second} continue
+      set b [$second getBBox]
+      set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+      set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+      if {max($gap_x, $gap_y) < 2 * $halo} {
+        lappend problems "[$first getName] and [$second getName] are [microns [expr {max($gap_x, $gap_y)}]] um apart"
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach zone $zones {
+      lassign $zone name x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        lappend problems "[$inst getName] lies in the keep-out of $name"
+      }
+    }
+  }
+  set problems
+}
+
+# Supplies: every supply pin on a net of its kind
+check supplies {
+  set problems {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is on no $kind net"
+      }
+    }
+  }
+  set problems
+}
+
+# Pin sides by port prefix, with the clock and reset at mid-height
+set pin_sides {
+  {^(ack_|rec_|clk$|rst_n$)} west
+  {^(pay_|fch_)} south
+  {^(frm_|cpl_)} east
+  {^(apb_|scan_|pclk$|presetn$)} north
+}
+
+proc pin_side {bterm} {
+  global die
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] <= [$die xMin]} { lappend sides west }
+    if {[$box xMax] >= [$die xMax]} { lappend sides east }
+    if {[$box yMin] <= [$die yMin]} { lappend sides south }
+    if {[$box yMax] >= [$die yMax]} { lappend sides north }
+  }
+  lsort -unique $sides
+}
+
+check pin_sides {
+  set problems {}
+  set counts [dict create west 0 south 0 east 0 north 0]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set expected ""
+    foreach {pattern side} $pin_sides {
+      if {[regexp $pattern $name]} { set expected $side }
+    }
+    set actual [pin_side $bterm]
+    if {$expected eq ""} {
+      lappend problems "$name has no side by prefix"
+    } elseif {$actual ne $expected} {
+      lappend problems "$name is on '$actual', not $expected"
+    } else {
+      dict incr counts $actual
+    }
+  }
+  foreach name {clk rst_n} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set height [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
+    if {abs($height / [$die dy] - 0.5) > 0.05} {
+      lappend problems [format "%s is at %.0f%% of the die height" $name [expr {100 * $height / [$die dy]}]]
+    }
+  }
+  puts "  pins by side: $counts"
+  set problems
+}
+
+# Follow a net through buffers and inverters to the pins it reaches
+proc reached_pins {net {parity 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend found {*}[reached_pins [$output getNet] [expr {$parity ^ [string match INV* $master]}]]
+      }
+    } else {
+      lappend found [list $iterm $parity]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list $bterm $parity]
+  }
+  return $found
+}
+
+# Follow an input pin back through buffers, inverters and clock gates
+proc origin_of {iterm {through_gates 0}} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports]} { return [lindex $ports 0] }
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[lindex [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0] getNet]
+    } elseif {$through_gates && [regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $driver
+    }
+  }
+  return ""
+}
+
+proc clock_of {inst} {
+  set origin [origin_of [$inst findITerm CLK] 1]
+  if {$origin eq "" || ![string match *dbBTerm* $origin]} { return "" }
+  $origin getName
+}
+
+# Scan chains: count, clocks, coverage, ends and scan enable tree
+check scan_chains {
+  set problems {}
+  set flops [lmap inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} { set inst } else continue
+  }]
+  set chained [dict create]
+  set per_clock [dict create]
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set scan_in [$block findBTerm scan_in\[$index\]]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      lappend problems "scan_in\[$index\] is not connected"
+      continue
+    }
+    set net [$scan_in getNet]
+    set members {}
+    set clocks {}
+    set ended 0
+    while {1} {
+      set loads [lmap pin [reached_pins $net] {
+        set term [lindex $pin 0]
+        if {[string match *dbBTerm* $term]} {
+          if {[$term getName] eq "scan_out\[$index\]"} { set ended 1 }
+          continue
+        }
+        if {[[$term getMTerm] getName] ne "SI"} continue
+        set term
+      }]
+      if {$ended || [llength $loads] == 0} break
+      if {[llength $loads] > 1} {
+        lappend problems "chain $index forks after [llength $members] flops"
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[dict exists $chained $inst]} {
+        lappend problems "chain $index meets [$inst getName] a second time"
+        break
+      }
+      dict set chained $inst $index
+      lappend members $inst
+      lappend clocks [clock_of $inst]
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} break
+    }
+    if {!$ended} { lappend problems "chain $index does not reach scan_out\[$index\] after [llength $members] flops" }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+      lappend problems "chain $index has clocks {$clocks}"
+    } else {
+      dict incr per_clock [lindex $clocks 0]
+    }
+
+    # A chain ends on no first stage of a synchronizer
+    if {[llength $members]} {
+      set last [lindex $members end]
+      set origin [origin_of [$last findITerm D]]
+      if {[string match *dbBTerm* $origin] && [$origin getName] in $async_inputs} {
+        lappend problems "chain $index ends on [$last getName], which samples [$origin getName]"
+      }
+      if {[string match *dbITerm* $origin] && [[$origin getInst] findITerm CLK] ne "NULL"
+          && [clock_of [$origin getInst]] ne [clock_of $last]} {
+        lappend problems "chain $index ends on [$last getName], which samples another clock"
+      }
+    }
+    puts [format "  chain %2d: %5d flops on %s" $index [llength $members] [join $clocks ,]]
+  }
+  foreach inst $flops {
+    if {![dict exists $chained $inst]} { lappend problems "[$inst getName] is in no chain" }
+  }
+  dict for {clock count} $scan_chains_per_clock {
+    if {![dict exists $per_clock $clock] || [dict get $per_clock $clock] != $count} {
+      lappend problems "chains per clock are {$per_clock}, not {$scan_chains_per_clock}"
+    }
+  }
+
+  # Every scan enable reaches the port through buffers, none of them driving too many
+  set scan_enable [$block findBTerm scan_enable]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL"} continue
+    set origin [origin_of $pin]
+    if {$origin ne $scan_enable} { lappend problems "[$inst getName]/SE is not on scan_enable" }
+    if {[llength [[$pin getNet] getITerms]] > 2 * $scan_enable_fanout + 1} {
+      lappend problems "[$inst getName]/SE shares a net with [llength [[$pin getNet] getITerms]] pins"
+    }
+  }
+  set problems
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
