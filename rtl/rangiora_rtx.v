@@ -86,20 +86,23 @@ module rangiora_rtx #(
 
   // reset synchronizers
   wire rst;
+  wire rst_state;
   wire prst;
 
   rtx_reset_sync u_rst_core (
     .clk       (clk),
     .rst_pin_n (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_state (rst_state)
   );
 
   rtx_reset_sync u_rst_apb (
     .clk       (pclk),
     .rst_pin_n (presetn),
     .scan_mode (scan_mode),
-    .rst       (prst)
+    .rst       (prst),
+    .rst_state ()
   );
 
   // connection commands
@@ -247,6 +250,7 @@ module rangiora_rtx #(
     .rst            (rst),
     .pclk           (pclk),
     .prst           (prst),
+    .rst_state      (rst_state),
     .test_enable    (scan_enable),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),

@@ -5,6 +5,7 @@ module rtx_ctrl (
   input  wire        rst,
   input  wire        pclk,
   input  wire        prst,
+  input  wire        rst_state,
   input  wire        test_enable,
 
   // APB
@@ -68,7 +69,7 @@ module rtx_ctrl (
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .core_rst     (rst),
+    .core_rst     (rst_state),
     .core_ack     (cmd_ack),
     .core_options (read_options),
     .cmd_req      (cmd_req),

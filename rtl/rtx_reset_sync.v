@@ -7,7 +7,8 @@ module rtx_reset_sync (
   input  wire clk,
   input  wire rst_pin_n,
   input  wire scan_mode,
-  output wire rst
+  output wire rst,
+  output wire rst_state
 );
 
   reg sync_meta;
@@ -19,7 +20,8 @@ module rtx_reset_sync (
     sync_out  <= sync_meta;
   end
 
-  // bypass in scan mode
+  // bypass in scan mode; the state without the bypass feeds other clock domains
   assign rst = scan_mode ? ~rst_pin_n : ~sync_out;
+  assign rst_state = ~sync_out;
 
 endmodule
