@@ -1,0 +1,77 @@
+# Rangiora-RTX build
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Design files from design.json
+TOP := $(shell jq -r '.top' design.json)
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+RTL_INCLUDE := $(shell jq -r '.inc[]' design.json)
+MACROS := $(shell jq -r '.macros[]' design.json)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Layout stages, filled in by the layout's make include
+LAYOUT_STAGES := floorplan place cts route final handoff
+
+.PHONY: all ci grade grade-check synth eqcheck sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Timing grade
+# The grade is committed as constraints/grade.sdc beside its writer, so that
+# synthesis, layout and sign-off all read the same text from a clean checkout,
+# with no build step before the constraints can be read. Every build writes it
+# again from the installed kit and stops if the committed copy differs.
+$(BUILD)/grade/grade.sdc: flow/grade.tcl design.json FORCE
+	tclsh flow/grade.tcl $@ $(MACROS)
+
+grade-check: $(BUILD)/grade/grade.sdc
+	@if cmp -s $< constraints/grade.sdc; then \
+	  echo "grade: constraints/grade.sdc matches the installed kit"; \
+	else \
+	  diff $< constraints/grade.sdc; \
+	  echo "grade: constraints/grade.sdc is out of date, run make grade" >&2; \
+	  exit 1; \
+	fi
+
+grade: $(BUILD)/grade/grade.sdc
+	cp $< constraints/grade.sdc
+
+# Tool steps
+# The equivalence include comes last, since the layout's include may name a
+# later netlist for it to prove.
+include tools/synth.mk
+include $(filter-out tools/synth.mk tools/eqcheck.mk,$(wildcard tools/*.mk))
+include tools/eqcheck.mk
+-include model/protocol/model.mk
+
+# Stand-ins until the simulator's and the layout's make includes exist
+ifeq ($(wildcard tools/sim.mk),)
+sim:
+	@echo "sim: tools/sim.mk is not written yet" >&2
+	@exit 1
+endif
+
+ifeq ($(wildcard tools/pnr.mk),)
+$(LAYOUT_STAGES):
+	@echo "$@: tools/pnr.mk is not written yet" >&2
+	@exit 1
+endif
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 4
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+signoff-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_lock
+
+signoff-early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff
+
+# Continuous integration
+ci: grade-check signoff-lock place eqcheck signoff-early
