@@ -1,4 +1,4 @@
 // Design parameters shared with the testbench
 
 // holes kept per connection in the SACK scoreboard
-`define RTX_HOLES 4
+`define RTX_HOLES 3
