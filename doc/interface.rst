@@ -152,7 +152,7 @@ Scoreboard state
 
 Each connection holds ``una`` (32 bits), up to ``HOLES`` SACKed ranges
 ``R0 < R1 < ...`` as offsets from ``una``, and one requested flag per hole.
-``HOLES`` is 4 in this release. Hole k runs from the end of range k-1 (from
+``HOLES`` is 3 in this release. Hole k runs from the end of range k-1 (from
 ``una`` for k = 0) to the start of range k, so the hole count equals the
 range count. Every range starts above ``una``, and no two ranges overlap or
 touch.

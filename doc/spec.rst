@@ -250,25 +250,25 @@ The word is split over two 256x128 macros at the same address.
    :header-rows: 1
 
    * - Field
-     - Bits, HOLES = 4
+     - Bits, HOLES = 3
      - Bits, HOLES = 5
    * - ``una``, full sequence
      - 32
      - 32
    * - boundaries b1 to b(2 x HOLES), offsets from ``una``
-     - 160
+     - 120
      - 200
    * - hole count
      - 3
      - 3
    * - requested flag per hole
-     - 4
+     - 3
      - 5
    * - generation
      - 10
      - 10
    * - total of 256
-     - 209
+     - 168
      - 250
 
 Hole 0 starts at ``una``, SACKed ranges and holes alternate, and the last
@@ -445,10 +445,12 @@ Holes per connection
 --------------------
 
 ``HOLES`` is a parameter of the top (the ``RTX_HOLES`` define), 3 to 5, with
-4 planned. It sets the scoreboard word, the U1 and U2 logic and the hole
+4 planned and 3 chosen. It sets the scoreboard word, the U1 and U2 logic and the hole
 select, and moves the size more than any other choice. You set it after the
 first synthesis to the value that brings the instance count nearest 50,000,
-and then fix the outline from the measured cell area. When an event
+and then fix the outline from the measured cell area. The first synthesis of
+the full RTL gave 61,346, 61,761 and 65,579 instances at 3, 4 and 5, so
+``HOLES`` is 3. When an event
 would leave more than ``HOLES`` holes, the lowest ``HOLES`` are kept and the
 SACK information above them is dropped.
 
