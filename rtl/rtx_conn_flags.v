@@ -34,6 +34,8 @@ module rtx_conn_flags (
   reg  [255:0] pending_left;
   reg          replay_clear;
   reg  [7:0]   replay_clear_conn;
+  reg  [15:0]  replay_clear_block;
+  reg  [15:0]  replay_clear_row;
   reg  [15:0]  block_any;
   reg  [63:0]  block_low;
   reg  [3:0]   block_sel;
@@ -70,18 +72,22 @@ module rtx_conn_flags (
   // A replay clears its bit one cycle after it is taken, which keeps the
   // late ACK handshake off the 256 pending bits. The encoder masks that bit
   // meanwhile so that the next slot cannot replay the connection again.
+  // The mask is kept decoded as block and row, to keep the decoder off the encoder's path.
   always @(posedge clk) begin
     if (rst)
       replay_clear <= 1'b0;
     else
       replay_clear <= replay_taken;
-    replay_clear_conn <= replay_conn;
+    replay_clear_conn  <= replay_conn;
+    replay_clear_block <= 16'd1 << replay_conn[7:4];
+    replay_clear_row   <= 16'd1 << replay_conn[3:0];
   end
 
   // find the lowest pending connection in blocks of sixteen
   always @* begin
-    pending_left = pending;
-    pending_left[replay_clear_conn] = pending[replay_clear_conn] & ~replay_clear;
+    for (block = 0; block < 16; block = block + 1)
+      for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+        pending_left[block*16 + bit_index] = pending[block*16 + bit_index] & ~(replay_clear & replay_clear_block[block] & replay_clear_row[bit_index]);
     for (block = 0; block < 16; block = block + 1) begin
       block_any[block] = |pending_left[block*16 +: 16];
       block_low[block*4 +: 4] = 4'd0;

@@ -91,13 +91,25 @@ module rtx_crc32c (
   end
 
   // Undo the zero fill of the last block, 0 to 12 bytes here
-  wire [31:0] back_4;
-  wire [31:0] back_8;
-  wire [31:0] back_12;
+  // Each rewind is applied to the state and to the block sum apart, and the
+  // halves are joined, so that only one matrix lies between state and fine_state.
+  wire [31:0] state_back_4;
+  wire [31:0] state_back_8;
+  wire [31:0] state_back_12;
+  wire [31:0] sum_back_4;
+  wire [31:0] sum_back_8;
+  wire [31:0] sum_back_12;
 
-  rtx_crc32c_matrix #(.STEPS(-32)) u_back_4  (.state_in(state_next), .state_out(back_4));
-  rtx_crc32c_matrix #(.STEPS(-64)) u_back_8  (.state_in(state_next), .state_out(back_8));
-  rtx_crc32c_matrix #(.STEPS(-96)) u_back_12 (.state_in(state_next), .state_out(back_12));
+  rtx_crc32c_matrix #(.STEPS(480)) u_state_back_4  (.state_in(state_start), .state_out(state_back_4));
+  rtx_crc32c_matrix #(.STEPS(448)) u_state_back_8  (.state_in(state_start), .state_out(state_back_8));
+  rtx_crc32c_matrix #(.STEPS(416)) u_state_back_12 (.state_in(state_start), .state_out(state_back_12));
+  rtx_crc32c_matrix #(.STEPS(-32)) u_sum_back_4    (.state_in(block_sum), .state_out(sum_back_4));
+  rtx_crc32c_matrix #(.STEPS(-64)) u_sum_back_8    (.state_in(block_sum), .state_out(sum_back_8));
+  rtx_crc32c_matrix #(.STEPS(-96)) u_sum_back_12   (.state_in(block_sum), .state_out(sum_back_12));
+
+  wire [31:0] back_4 = state_back_4 ^ sum_back_4;
+  wire [31:0] back_8 = state_back_8 ^ sum_back_8;
+  wire [31:0] back_12 = state_back_12 ^ sum_back_12;
 
   reg [31:0] fine_state;
 

@@ -48,13 +48,23 @@ module rtx_fetch_queue (
   wire [2:0] write_next = (write_ptr == DEPTH - 1) ? 3'd0 : write_ptr + 3'd1;
 
   // count reserved and queued requests
+  // The lookup's returned credit and the port's pop arrive late, so the three
+  // possible counts are formed first and those two pick one.
+  wire [3:0] used_base = used + {3'd0, reserve};
+  wire [3:0] used_less = used_base - 4'd1;
+  wire [3:0] used_least = used_base - 4'd2;
+
   assign room = ~used[3];
 
   always @(posedge clk) begin
     if (rst)
       used <= 4'd0;
+    else if (release_credit & pop)
+      used <= used_least;
+    else if (release_credit | pop)
+      used <= used_less;
     else
-      used <= used + {3'd0, reserve} - {3'd0, release_credit} - {3'd0, pop};
+      used <= used_base;
   end
 
   // ring entries

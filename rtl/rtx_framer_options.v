@@ -38,20 +38,23 @@ module rtx_framer_options (
   // Queue the first beats' fields, head in entry 0
   reg  [63:0] request [0:7];
   reg  [3:0]  request_count;
+  reg         request_full;
   reg  [2:0]  count;
   reg         pending_valid;
   wire [2:0]  reserved = count + {2'b00, pending_valid};
   wire        room = (reserved != 3'd4);
   wire        transfer = opt_rd_valid & opt_rd_ready;
-  wire [3:0]  request_count_next = request_count + {3'd0, request_push} - {3'd0, transfer};
+  wire [3:0]  request_count_held = request_count - {3'd0, transfer};
+  wire [3:0]  request_count_added = request_count_held + 4'd1;
 
-  // Write a new request behind the last one held, one slot lower when the head leaves in the same cycle
+  // Write the first beat's fields behind the last request held, one slot lower when the head leaves in the same cycle
+  // The free slot is written in every cycle, so that pay_valid stays off the write enables.
   genvar slot;
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
       localparam [3:0] FREE = slot;
       localparam [3:0] LAST = slot + 1;
-      wire write_here = request_push & (transfer ? (request_count == LAST) : (request_count == FREE));
+      wire write_here = transfer ? (request_count == LAST) : (request_count == FREE);
       always @(posedge clk) begin
         if (write_here)
           request[slot] <= {pay_gen, pay_len, pay_seq, pay_conn};
@@ -62,13 +65,16 @@ module rtx_framer_options (
   endgenerate
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       request_count <= 4'd0;
-    else
-      request_count <= request_count_next;
+      request_full  <= 1'b0;
+    end else begin
+      request_count <= request_push ? request_count_added : request_count_held;
+      request_full  <= request_push ? (request_count_added == 4'd8) : (request_count_held == 4'd8);
+    end
   end
 
-  assign request_room = (request_count_next != 4'd8);
+  assign request_room = !request_full;
 
   // Read one options word per FPDU while the parameter queue has room for it
   assign opt_rd_valid = (request_count != 4'd0) & room;

@@ -74,9 +74,9 @@ module rtx_lookup (
   reg          c8_valid;
   reg  [7:0]   c8_conn;
   reg  [9:0]   c8_gen;
-  reg  [31:0]  c8_una;
-  reg  [19:0]  c8_target;
-  reg  [139:0] c8_records;
+  reg          c8_found;
+  reg  [31:0]  c8_seq;
+  reg  [13:0]  c8_length;
   reg  [3:0]   bank_enable;
   reg  [3:0]   bank_write;
   reg  [10:0]  bank_addr;
@@ -89,6 +89,8 @@ module rtx_lookup (
   wire         una_found;
   wire [2:0]   una_group;
   wire         record_found;
+  wire [31:0]  record_seq;
+  wire [13:0]  record_length;
   genvar       group;
   genvar       bank;
 
@@ -149,7 +151,12 @@ module rtx_lookup (
       end
 
       // eight group comparators
-      assign hole_qualify[group] = c5_group_valid[group] & (held[19] | (held[18:0] <= c5_hole));
+      // Each compares its halves side by side, to keep the carry chain short.
+      wire high_below = (held[18:10] < c5_hole[18:10]);
+      wire high_equal = (held[18:10] == c5_hole[18:10]);
+      wire low_within = (held[9:0] <= c5_hole[9:0]);
+
+      assign hole_qualify[group] = c5_group_valid[group] & (held[19] | high_below | (high_equal & low_within));
       assign una_qualify[group] = c5_group_valid[group] & c5_at_una[group];
     end
   endgenerate
@@ -241,6 +248,18 @@ module rtx_lookup (
     c6_target <= c5_una[19:0] + {1'b0, c5_hole};
   end
 
+  // four record comparators
+  // They compare the bank outputs in cycle 7, so that the fetch queue's count
+  // takes a registered result in cycle 8.
+  rtx_lookup_record u_record (
+    .records ({bank_rdata[117 +: 35], bank_rdata[78 +: 35], bank_rdata[39 +: 35], bank_rdata[0 +: 35]}),
+    .una     (c6_una),
+    .target  (c6_target),
+    .found   (record_found),
+    .seq     (record_seq),
+    .length  (record_length)
+  );
+
   rtx_clock_gate u_c8_gate (
     .clk         (clk),
     .enable      (c7_valid),
@@ -251,9 +270,9 @@ module rtx_lookup (
   always @(posedge c8_clk) begin
     c8_conn    <= c6_conn;
     c8_gen     <= c6_gen;
-    c8_una     <= c6_una;
-    c8_target  <= c6_target;
-    c8_records <= {bank_rdata[117 +: 35], bank_rdata[78 +: 35], bank_rdata[39 +: 35], bank_rdata[0 +: 35]};
+    c8_found   <= record_found;
+    c8_seq     <= record_seq;
+    c8_length  <= record_length;
   end
 
   always @(posedge clk) begin
@@ -268,20 +287,12 @@ module rtx_lookup (
     end
   end
 
-  // four record comparators
-  rtx_lookup_record u_record (
-    .records (c8_records),
-    .una     (c8_una),
-    .target  (c8_target),
-    .found   (record_found),
-    .seq     (push_seq),
-    .length  (push_len)
-  );
-
   // return the credit of a request that finds no record
-  assign release_credit = (c5_request & ~hole_found) | (c8_valid & ~record_found);
-  assign push_valid = c8_valid & record_found;
+  assign release_credit = (c5_request & ~hole_found) | (c8_valid & ~c8_found);
+  assign push_valid = c8_valid & c8_found;
   assign push_conn = c8_conn;
+  assign push_seq = c8_seq;
+  assign push_len = c8_length;
   assign push_gen = c8_gen;
 
 endmodule

@@ -7,7 +7,7 @@ module rtx_pay_input (
 
   // payload port
   input  wire         pay_valid,
-  output reg          pay_ready,
+  output wire         pay_ready,
   input  wire [511:0] pay_data,
   input  wire         pay_first,
   input  wire         pay_last,
@@ -128,16 +128,20 @@ module rtx_pay_input (
   // Length queue, head in entry 0
   reg  [13:0] queue [0:7];
   reg  [3:0]  queue_count;
-  wire        queue_push = arrive & pay_first;
-  wire [3:0]  queue_count_next = queue_count + {3'd0, queue_push} - {3'd0, length_take};
+  reg         queue_full;
+  reg         ready_stage;
+  wire        queue_push = accept & pay_first;
+  wire [3:0]  queue_count_held = queue_count - {3'd0, length_take};
+  wire [3:0]  queue_count_added = queue_count_held + 4'd1;
 
-  // Write a new length behind the last one held, one slot lower when the head leaves in the same cycle
+  // Write pay_len behind the last length held, one slot lower when the head leaves in the same cycle
+  // The free slot is written in every cycle, so that pay_valid stays off the write enables.
   genvar slot;
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
       localparam [3:0] FREE = slot;
       localparam [3:0] LAST = slot + 1;
-      wire write_here = queue_push & (length_take ? (queue_count == LAST) : (queue_count == FREE));
+      wire write_here = length_take ? (queue_count == LAST) : (queue_count == FREE);
       always @(posedge clk) begin
         if (write_here)
           queue[slot] <= pay_len;
@@ -152,18 +156,24 @@ module rtx_pay_input (
   assign request_push = queue_push;
 
   // Accept a beat only with room in the spare register and both queues, and not while staged beats drain
+  // The ready is the AND of registered flags, so that no port input reaches it
+  // and the flags can sit apart from the state they follow.
   always @(posedge clk) begin
     if (rst) begin
       beat_valid  <= 1'b0;
       spare_valid <= 1'b0;
       queue_count <= 4'd0;
-      pay_ready   <= 1'b0;
+      queue_full  <= 1'b0;
+      ready_stage <= 1'b0;
     end else begin
       beat_valid  <= front_load | (beat_valid & !beat_take);
       spare_valid <= spare_valid_next;
-      queue_count <= queue_count_next;
-      pay_ready   <= !spare_valid_next & (queue_count_next != 4'd8) & request_room & ((stage_count_next == 7'd0) | blocked);
+      queue_count <= queue_push ? queue_count_added : queue_count_held;
+      queue_full  <= queue_push ? (queue_count_added == 4'd8) : (queue_count_held == 4'd8);
+      ready_stage <= (stage_count_next == 7'd0) | blocked;
     end
   end
+
+  assign pay_ready = !spare_valid & !queue_full & request_room & ready_stage;
 
 endmodule
