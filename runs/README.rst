@@ -1,0 +1,36 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are in
+ps at the slow corner (SS, 0.63 V, 100 C) with the long-life grade (5% OCV,
+4% aging, 30 ps setup and 10 ps hold uncertainty), in func mode. Placement
+runs use ideal clocks and wire estimates from placement. Area is the design
+area that the layout reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um^2)
+   * - `placement_1 <placement_1.rst>`_
+     - placement
+     - -62.2
+     - -222.0
+     - +16.3
+     - not run
+     - not run
+     - 41,580
+   * - `placement_2 <placement_1.rst>`_
+     - placement
+     - 0.0
+     - 0.0
+     - +20.2
+     - not run
+     - not run
+     - 41,592
