@@ -4,6 +4,11 @@
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR := $(BUILD)/eqcheck
 
+# Layout repair also places RVT cells, so the proof reads every flavour
+EQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+           $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder behind build/ with every input copied one level down.
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
@@ -17,7 +22,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@grep -E "^(x|z|undriven|latch|full_case|parallel_case) " $(EQ_DIR)/in/ref.findings || true
 	@echo "eqcheck: taking scan_out off $(EQ_NETLIST)"
 	tclsh tools/remove_port.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
-	cp $(SYNTH_LIBS) $(EQ_DIR)/in/lib/
+	cp $(EQ_LIBS) $(EQ_DIR)/in/lib/
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	{ cat tools/eqcheck.yaml; \
 	  printf "liberty_files: ["; \

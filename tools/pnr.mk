@@ -67,6 +67,7 @@ place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.png pnr-check
 
 # Sign-off's early run takes the placed DEF
 EARLY_INPUT := $(PNR_DIR)/3_place.def
+EQ_NETLIST := $(PNR_DIR)/3_place.v
 
 .PHONY: pnr-check pnr-check-case
 
