@@ -256,9 +256,14 @@ four cycles, and longer while its group is the connection's head group and
 holds a valid record. Under the credit precondition the wait can last only
 until the engine has processed the ACK that returned the credit.
 
-A completion goes into the connection's ring of eight. With eight completions
-unreleased, the append is held with ``rec_ready`` low until one is released,
-which only a broken credit precondition can cause.
+A completion goes into the connection's ring of eight. Only a broken credit
+precondition can leave eight completions unreleased when another arrives. That
+append is then taken and waits in the engine until one of the eight is
+released. While it waits, records are still taken, and the next completion
+append, on any connection, is taken and then holds ``rec_ready`` low until the
+waiting completion has gone into its ring. A ``Close`` of the connection waits
+for it too, so after a broken precondition only a release or a core reset
+ends that ``Close``.
 
 Records that do not start a group and completions are each taken at one
 every two cycles, so a stream that mixes them can reach one append per cycle.
