@@ -19,6 +19,7 @@
     "rtl/rtx_framer_options.v",
     "rtl/rtx_framer_output.v",
     "rtl/rtx_holdback.v",
+    "rtl/rtx_holdback_ends.v",
     "rtl/rtx_holdback_engine.v",
     "rtl/rtx_holdback_fifo.v",
     "rtl/rtx_holdback_pointers.v",

@@ -8,6 +8,7 @@ module rtx_holdback_fifo #(
   input  wire                 rst,
   input  wire                 test_enable,
   input  wire                 push,
+  input  wire                 merge,
   input  wire [WIDTH-1:0]     push_data,
   input  wire                 pop,
   output wire [WIDTH-1:0]     head_data,
@@ -18,6 +19,8 @@ module rtx_holdback_fifo #(
 
   reg [ADDR_BITS-1:0] write_ptr;
   reg [ADDR_BITS-1:0] read_ptr;
+
+  wire [ADDR_BITS-1:0] last_ptr;
 
   wire [WIDTH-1:0] words [0:DEPTH-1];
 
@@ -39,7 +42,9 @@ module rtx_holdback_fifo #(
     end
   end
 
-  // storage, one clock gate per entry
+  assign last_ptr = write_ptr - 1'b1;
+
+  // storage, one clock gate per entry, merge rewrites the last entry
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
@@ -48,7 +53,7 @@ module rtx_holdback_fifo #(
 
       rtx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && write_ptr == i),
+        .enable      ((push && write_ptr == i) || (merge && last_ptr == i)),
         .test_enable (test_enable),
         .gclk        (entry_clk)
       );

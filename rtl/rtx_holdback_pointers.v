@@ -12,11 +12,12 @@ module rtx_holdback_pointers (
   input  wire       append,
   output wire [2:0] append_slot,
   output wire       append_full,
+  output wire       append_empty,
 
   // release queue port
   input  wire [7:0] queue_conn,
+  output wire [3:0] queue_head,
   output wire [3:0] queue_tail,
-  output wire       queue_nonempty,
 
   // release engine
   input  wire [7:0] load_conn,
@@ -35,7 +36,6 @@ module rtx_holdback_pointers (
 
   wire [3:0] append_head;
   wire [3:0] append_tail;
-  wire [3:0] queue_head;
   wire [3:0] tail_next;
 
   // one head and tail per connection
@@ -67,14 +67,14 @@ module rtx_holdback_pointers (
   // append port
   assign append_head = heads[4*append_conn +: 4];
   assign append_tail = tails[4*append_conn +: 4];
-  assign append_full = (append_tail[3] != append_head[3]) && (append_tail[2:0] == append_head[2:0]);
-  assign append_slot = append_tail[2:0];
-  assign tail_next   = append_tail + 4'd1;
+  assign append_full  = (append_tail[3] != append_head[3]) && (append_tail[2:0] == append_head[2:0]);
+  assign append_empty = append_tail == append_head;
+  assign append_slot  = append_tail[2:0];
+  assign tail_next    = append_tail + 4'd1;
 
   // release queue port
-  assign queue_head     = heads[4*queue_conn +: 4];
-  assign queue_tail     = tails[4*queue_conn +: 4];
-  assign queue_nonempty = queue_tail != queue_head;
+  assign queue_head = heads[4*queue_conn +: 4];
+  assign queue_tail = tails[4*queue_conn +: 4];
 
   // release engine
   assign load_head = heads[4*load_conn +: 4];
