@@ -79,6 +79,11 @@ The engine relies on these preconditions of the transmit pipeline:
 - The record of an FPDU is appended before the FPDU is first sent.
 - A message's completion is appended after the record of the message's last
   FPDU and before that FPDU is sent.
+- An event refers to an FPDU (by its cumulative ACK, a SACK block or a
+  timeout) only eight or more cycles after the transfer of the FPDU's record.
+  The round trip through the network keeps this.
+- No ACK event of a connection's earlier ``Open`` is offered after the
+  connection is opened again, because events carry no generation.
 - Each ``Open`` of a connection uses a generation number that differs from
   that of every earlier ``Open`` whose payload can still arrive. Counting up
   modulo 1024 for each connection meets this.
@@ -205,7 +210,9 @@ Lookup
 Records form a ring of 32 slots per connection, in append order. The lookup
 of start ``P`` finds the valid record with the greatest ``rel(start)`` that is
 not above ``rel(P)``. It then issues a fetch request for that record. When no
-valid record qualifies, nothing is requested, and the hole's flag stays set.
+valid record qualifies, nothing is requested, and the hole's flag stays set. The
+lookup has no upper bound, so a timeout that meets an ACK covering every
+record fetches the newest record again. The receiver discards that copy.
 
 The same lookup on ``U'`` sets the connection's head group, which is the group
 of four slots holding the record that contains ``una``.
