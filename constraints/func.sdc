@@ -73,10 +73,24 @@ set_input_delay {*}$apb_clock -max 4000 [get_ports apb_* -filter "direction == i
 set_output_delay {*}$apb_clock -min 0 [get_ports apb_* -filter "direction == output"]
 set_output_delay {*}$apb_clock -max 4000 [get_ports apb_* -filter "direction == output"]
 
-# Scan data pins have no function in this mode. They are timed on the core
-# clock with no outside delay, so that the chain ends stay constrained.
-set_input_delay {*}$core_clock 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# Scan data pins
+# They have no function in this mode, but keep the shift mode's share of 40%
+# of their chain's clock so that the chain ends stay constrained. Chain 0
+# shifts on pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 1} {$chain < 16} {incr chain} {
+  lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_input_delay {*}$core_clock -max 400 $core_scan_in
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_output_delay {*}$core_clock -max 400 $core_scan_out
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[0]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[0]}]
 
 # Asynchronous reset pins
 # Each reset pin is timed from its own clock's edge only so that the bounds

@@ -48,12 +48,12 @@ name = "cpl_ready"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
-# Scan data pins carry nothing in functional mode
+# Scan data pins carry nothing in functional mode, and keep 40% of their clock
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
