@@ -71,7 +71,3 @@ EQ_NETLIST := $(PNR_DIR)/3_place.v
 
 .PHONY: pnr-check pnr-check-case
 
-# Later layout stages
-cts route final handoff:
-	@echo "$@: the layout flow ends at placement for now" >&2
-	@exit 1
