@@ -85,7 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=latency",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sameconn",
+      "+test=review",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=timeout",
+      "+test=framer",
+      "+test=commands"
     ]
   },
   "spec": "doc/spec.rst",
