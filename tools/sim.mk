@@ -1,0 +1,68 @@
+# Simulation with Poppy, and with Verilator as the sign-off command builds the bench
+
+SIM_DIR := $(BUILD)/sim
+SIM_SOURCES := $(wildcard rtl/*.v) $(wildcard model/sram/*.v) $(wildcard model/cells/*.v) model/rtx_model.sv
+SIM_HEADERS := $(wildcard rtl/*.vh) $(wildcard tb/*.svh)
+SIM_BENCH := $(filter-out tb/rtx_xcheck_tb.sv,$(wildcard tb/*.sv))
+SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+SIM_THREADS := 4
+
+.PHONY: sim sim-verilator xcheck
+
+# Each run is named as the sign-off command names it, from the bench's plusargs
+# in design.json, and passes when the last line it prints is BENCH PASS.
+define sim_check_runs
+status=0; \
+jq -r '.bench.plusargs[]' design.json > $(SIM_DIR)/$(1)_runs.txt; \
+while read -r args; do \
+  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+  log=$(SIM_DIR)/$(1)_$$name.log; \
+  start=$$(date +%s%N); \
+  $(2) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+  seconds=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.2f", ns / 1e9 }'); \
+  last=$$(grep -v '^poppy: ' $$log | grep -v '^- ' | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+    printf '%s: %-24s pass  %6s s  %s\n' $(1) "$$name" $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+  else \
+    printf '%s: %-24s FAIL  %6s s  see %s\n' $(1) "$$name" $$seconds $$log; \
+    grep -m 3 "BENCH FAIL" $$log; \
+    status=1; \
+  fi; \
+done < $(SIM_DIR)/$(1)_runs.txt; \
+exit $$status
+endef
+
+$(SIM_DIR)/rtx_tb.f: $(SIM_SOURCES) $(SIM_BENCH) $(SIM_HEADERS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+rtl +incdir+tb +incdir+model $(SIM_SOURCES) $(SIM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_DIR)/rtx_xcheck_tb.f: $(SIM_SOURCES) tb/rtx_xcheck_tb.sv FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+rtl $(filter-out model/rtx_model.sv,$(SIM_SOURCES)) tb/rtx_xcheck_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# All runs in the simulator, four-state
+sim: $(SIM_DIR)/rtx_tb.f
+	@echo "sim: bench runs in Poppy, logs in $(SIM_DIR)"
+	@$(call sim_check_runs,poppy,poppy sim -f $(SIM_DIR)/rtx_tb.f --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS))
+
+# All runs in Verilator, built as the sign-off command builds the bench
+$(SIM_DIR)/verilator/rtx_tb: $(SIM_DIR)/rtx_tb.f $(SIM_SOURCES) $(SIM_BENCH) $(SIM_HEADERS)
+	@echo "sim: building the bench with Verilator, log in $(SIM_DIR)/verilator_build.log"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  -j $(SIM_THREADS) --top-module rtx_tb -Mdir $(SIM_DIR)/verilator -o rtx_tb -f $< \
+	  > $(SIM_DIR)/verilator_build.log 2>&1 || { grep -A3 '%Error' $(SIM_DIR)/verilator_build.log | head -40; exit 1; }
+
+sim-verilator: $(SIM_DIR)/verilator/rtx_tb
+	@echo "sim: bench runs in Verilator, logs in $(SIM_DIR)"
+	@$(call sim_check_runs,verilator,$(SIM_DIR)/verilator/rtx_tb)
+
+# Short four-state run: no control output is unknown once reset has acted
+xcheck: $(SIM_DIR)/rtx_xcheck_tb.f
+	@echo "xcheck: four-state reset check in Poppy, log in $(SIM_DIR)/xcheck.log"
+	@poppy sim -f $(SIM_DIR)/rtx_xcheck_tb.f --top rtx_xcheck_tb --timescale 1ns/1ps --threads 1 \
+	  +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/xcheck.log 2>&1 < /dev/null; \
+	last=$$(grep -v '^poppy: ' $(SIM_DIR)/xcheck.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "xcheck: pass"; \
+	else grep -m 5 "BENCH FAIL\|error" $(SIM_DIR)/xcheck.log; echo "xcheck: FAIL"; exit 1; fi
