@@ -61,17 +61,17 @@ endif
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 signoff-lock:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_lock
 
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
-signoff: final
+signoff: final handoff layout-checks layout-cases xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff
 
 # Continuous integration
-ci: grade-check signoff-lock place eqcheck signoff-early
+ci: grade-check xcheck signoff-lock place pnr-check-case eqcheck signoff-early

@@ -34,3 +34,11 @@ area that the layout reports, macros included.
      - not run
      - not run
      - 41,592
+   * - `holdback_rate <holdback_rate.rst>`_
+     - placement
+     - 0.0
+     - 0.0
+     - +8.1
+     - not run
+     - not run
+     - not recorded
