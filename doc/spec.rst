@@ -299,12 +299,23 @@ Completion holdback
 
 Each connection has a ring of eight completions at address connection x 8 +
 slot, across two 2048x39 macros (20-bit end, 55-bit cookie and a valid bit,
-76 of 78 bits). A register array holds the ring head and count. When an
-event moves ``una``, a release request with the connection, the new ``una``
-and the ring tail at that moment enters the release queue. The release
-engine takes the requests in order and walks the ring from its head. It stops
-at the first completion that ``una`` does not cover, or at the stored tail,
-so a completion appended after the request waits for a later one.
+76 of 78 bits). Register arrays hold each ring's head and tail as 4-bit
+pointers, so that a full ring of eight is told from an empty one, and the end
+of the ring's head completion with a bit that says whether it is known. When
+an event moves ``una``, a release request with the connection and the new
+``una`` reaches the holdback, takes the ring tail of that moment, and is
+dropped at once when the ring is empty or the known head end is not covered.
+A request that follows one of the same connection at the end of the queue
+merges into it. The release queue holds 16 requests. The release engine takes
+them in order and walks the ring from its head, reading the macros in every
+cycle that no append writes them. It stops at the first completion that
+``una`` does not cover, or at the stored tail, so a completion appended after
+the request waits for a later one.
+
+The head-end array is what lets the engine keep up with one event every two
+cycles. Without it, every request needs at least one ring read, and the
+sustained workload at 287 M completions a second asks for more reads than
+one macro port a cycle can give (``runs/``, holdback release rate).
 
 Framer
 ~~~~~~
