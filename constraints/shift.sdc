@@ -58,9 +58,3 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 
 # Clock domain crossings
 source [file join [file dirname [info script]] crossings.sdc]
-
-# Reset pins
-# Both reset pins are held high while shifting, and each also reaches the
-# first stage of its own synchronizer, which samples it with no fixed phase.
-# No hold check from the reset pins.
-set_false_path -hold -from [get_ports {rst_n presetn}]
