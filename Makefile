@@ -65,7 +65,7 @@ SIGNOFF_CORES ?= 8
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 signoff-lock:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_lock
 
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
