@@ -44,6 +44,7 @@ read_sdc $sdc_file
 # what the placement gives.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_missing_ports
 detailed_placement
 check_placement
 

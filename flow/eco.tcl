@@ -46,6 +46,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 {*}[routed_setup_options]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
+buffer_missing_ports
 
 # Legalize the new and resized cells alone
 set locked {}

@@ -4,6 +4,12 @@ source flow/settings.tcl
 source flow/late_settings.tcl
 read_corners 5_3_eco
 
+# Stop on a switching port without a buffer of its own
+set bare [lmap entry [unbuffered_ports] { [lindex $entry 0] getName }]
+if {[llength $bare]} {
+  error "[llength $bare] ports have no buffer of their own: [lrange $bare 0 19]"
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

@@ -24,6 +24,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
+buffer_missing_ports
 detailed_placement
 check_placement
 hold_net_layers [clock_trunk_nets] $clock_trunk_layers

@@ -330,6 +330,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
+buffer_missing_ports
 detailed_placement
 improve_placement
 check_placement

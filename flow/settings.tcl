@@ -87,7 +87,9 @@ set scan_buffer_master BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 
 # Placement
+set port_buffer_master BUFx4_ASAP7_75t_R
 set place_density 0.55
+set staging_master fakeram7_64x256
 set place_routability {-routability_driven}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
@@ -99,4 +101,46 @@ proc read_stage {name} {
   read_db $result_dir/$name.odb
   read_sdc $sdc_file
   source $rc_file
+}
+
+# Find the ports that switch and have no buffer of their own
+# Clock ports are left to the tree, and ports that reach no cell are skipped.
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && [regexp {^BUF} [lindex $masters 0]]} continue
+    lappend found [list $bterm $masters]
+  }
+  return $found
+}
+
+# Give every switching port a buffer of its own
+# buffer_ports passes over ports under case analysis and tied outputs, and the
+# placer's and the later repairs fold port buffers into inverters or put hold
+# cells ahead of them, so every stage that repairs calls this after them.
+proc buffer_missing_ports {} {
+  global port_buffer_master
+  set added 0
+  foreach entry [unbuffered_ports] {
+    lassign $entry bterm masters
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    set name port_buffer_[string map {[ _ ] {}} $port]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set pins [lmap iterm [$net getITerms] { get_pins [$iterm getName] }]
+      insert_buffer -buffer_cell $port_buffer_master -load_pins $pins -buffer_name $name -net_name ${name}_net
+    } else {
+      insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_net
+    }
+    puts "Buffered port $port, at [lsort -unique $masters]"
+    incr added
+  }
+  puts "Added $added port buffers"
 }
