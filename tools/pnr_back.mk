@@ -42,6 +42,13 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/merge_gds.py
 	  > $(PNR_DIR)/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/6_gds.log; exit 1; }
 	@tail -2 $(PNR_DIR)/6_gds.log
 
+# Draw the routed design small, for the README
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	@echo "pnr: routed picture, log in $(PNR_DIR)/6_picture.log"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(PNR_DIR) LAYOUT_PICTURE_STAGE=6_final LAYOUT_PICTURE_HEIGHT=500 \
+	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/picture.tcl > $(PNR_DIR)/6_picture.log 2>&1 || { tail -30 $(PNR_DIR)/6_picture.log; exit 1; }
+	@test -s $@ || { echo "pnr: no picture written" >&2; exit 1; }
+
 # Put the final layout where sign-off reads it
 $(FINAL_DIR)/$(TOP).def: $(PNR_DIR)/6_final.def
 	@mkdir -p $(@D)
