@@ -46,6 +46,21 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 {*}[routed_setup_options]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
+
+# Delay the reset pins into their synchronizers' first stages
+# The repairs above time the func mode, where the reset pins are asynchronous
+# and carry no hold check. In shift mode they are clocked inputs, and the path
+# from presetn into its first stage missed hold by 4 ps at FF. One hold cell
+# ahead of each first stage gives that path its margin.
+set reset_hold_master HB2xp67_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_rst_(core|apb)\.sync_meta} $name]} continue
+  set pin [get_pins [[$inst findITerm D] getName]]
+  regsub -all {[^A-Za-z0-9_]} $name _ base
+  insert_buffer -buffer_cell $reset_hold_master -load_pins $pin -buffer_name reset_hold_$base -net_name reset_hold_${base}_net
+  puts "Added a hold cell ahead of $name"
+}
 buffer_missing_ports
 
 # Legalize the new and resized cells alone

@@ -1,0 +1,74 @@
+First routed layout of the released RTL
+=======================================
+
+``make final`` took the released RTL (72,345 instances after synthesis) from
+synthesis to a routed, filled and merged GDS. The core is 258.98 by 297.81 um
+(height over width 1.150) at 56.00% utilization at the floorplan and 60% at
+the end. The final design has 108,757 cell instances besides fill.
+
+.. image:: img/route_1.png
+   :width: 435
+
+Global routing first overflowed at the east pin edge of the upper staging
+macro. The overflowing nets were the macro's read data, whose loads the placer
+had put in the band between the macro and the ``pay_`` pins, so every wire
+turned the macro's corner on M6. A soft placement blockage over that band
+removed the overflow. Placement and repair had also left 75 ports without a
+buffer of their own (sign-off's electrical check named ``ack_valid``), so each
+repairing stage now buffers every such port, and finishing stops on any that
+is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WHS (ps)
+     - Other
+   * - placement
+     - -82.4
+     - +19.9
+     - ideal clocks, 58%
+   * - clock tree
+     - +32.5
+     - -39.1 before repair
+     -
+   * - global route
+     - +24.6
+     - +2.9
+     - overflow 0, 59%
+   * - detailed route
+     -
+     -
+     - 0 router violations, 0 antenna
+   * - ECO
+     - +35.8
+     - +7.9 (from -2.15)
+     - 5,996 nets rerouted, 0 violations
+   * - final, slow and fast
+     - +35.8, +205.0
+     - +29.1, +7.9
+     - 60%
+
+The project's own checks passed: ``clk`` skew 43.7 ps and insertion delay
+296.4 ps at the slow corner (24.6 and 186.1 ps at the fast one), ``pclk``
+10.1 and 108.5 ps, every clock net above the leaf buffers on M5 to M7, SLVT
+at 4.98% of instances, and a shift through all 16 chains.
+
+The sign-off command's slack and electrical checks on this layout:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+    setup_slack_func_SS_ns 0.0317   hold_slack_func_SS_ns 0.028783
+    setup_slack_func_FF_ns 0.218856 hold_slack_func_FF_ns 0.009151
+    setup_slack_shift_SS_ns 0.757866 hold_slack_shift_FF_ns -0.004216
+
+The one miss is hold in shift mode at FF, 4.2 ps, from ``presetn`` into the
+first stage of its synchronizer. The flow repairs hold in func mode, where the
+reset pins are asynchronous and carry no hold check; in shift mode they are
+clocked inputs. The ECO stage now puts one hold cell ahead of each reset
+synchronizer's first stage (route_2). The sign-off command's clock check ran
+for over 30 minutes without finishing and was stopped; routing, DRC, LVS,
+power, IR drop and the remaining checks were not run on this layout.
