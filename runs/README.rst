@@ -2,10 +2,12 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slacks are in
-ps at the slow corner (SS, 0.63 V, 100 C) with the long-life grade (5% OCV,
-4% aging, 30 ps setup and 10 ps hold uncertainty), in func mode. Placement
-runs use ideal clocks and wire estimates from placement. Area is the design
-area that the layout reports, macros included.
+ps with the long-life grade (5% OCV, 4% aging at SS, 30 ps setup and 10 ps hold
+uncertainty). Placement runs give the slow corner (SS, 0.63 V, 100 C) in func
+mode with ideal clocks and wire estimates from placement. Routed runs give the
+sign-off command's worst slack over both modes and all corners, on extracted
+parasitics; overflow is the global router's and DRC the router's own check.
+Area is the design area that the layout reports, macros included.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +44,19 @@ area that the layout reports, macros included.
      - not run
      - not run
      - not recorded
+   * - `route_1 <route_1.rst>`_
+     - routed, GDS
+     - +31.7
+     - 0.0
+     - -4.2 (shift, FF)
+     - 0
+     - 0
+     - 45,990
+   * - `route_2 <route_1.rst>`_
+     - routed, GDS
+     - +31.7
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0
+     - 45,990

@@ -72,3 +72,32 @@ clocked inputs. The ECO stage now puts one hold cell ahead of each reset
 synchronizer's first stage (route_2). The sign-off command's clock check ran
 for over 30 minutes without finishing and was stopped; routing, DRC, LVS,
 power, IR drop and the remaining checks were not run on this layout.
+
+route_2
+-------
+
+The same layout with the ECO's two reset hold cells, from ``make final``
+restarting at the ECO stage. The sign-off command's slack and electrical
+checks then passed in every mode and corner:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 460 s
+    PASS  slack        36 of 36 items passed, 463 s
+    figures: period_ns=1 setup_slack_ns=0.0317 hold_slack_ns=0.009151
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_1
+     - route_2
+   * - Worst setup, all modes and corners (ps)
+     - +31.7 (func, SS)
+     - +31.7 (func, SS)
+   * - Worst hold, all modes and corners (ps)
+     - -4.2 (shift, FF)
+     - +9.2 (func, FF)
+   * - Electrical items passed
+     - 13 of 13
+     - 13 of 13
