@@ -152,10 +152,12 @@ fields added after the second review.
 
 The first review did not check static IR drop, congestion beyond track
 counts, hold on the macro inputs, or the APB command handshake cut by a core
-reset. The sign-off run covers static IR drop and hold at the macro inputs
-at SS and FF. The placement run covers congestion through its global routing
-overflow, and the sign-off run through detailed routing. The test=core_reset
-run covers the handshake cut by a core reset.
+reset. Hold at the macro inputs at SS and FF is covered by the sign-off
+command's slack check on the routed layout (route_2 in ``runs/``), and
+congestion by the router's overflow and violation counts of route_1. Static
+IR drop is left to the full sign-off run, which has not yet run on the
+routed layout. The test=core_reset run covers the handshake cut by a core
+reset.
 
-The testbench and the flow runs named here do not exist yet in this
-revision, so no row is yet shown to be covered.
+Every testbench run named above exists and passes. Rows whose last column
+names the sign-off run are covered only once that run is made.
