@@ -13,23 +13,7 @@ set trunk_layers {M5 M6 M7}
 set pin_reach 1.0
 set failures 0
 
-proc report {name problems} {
-  global failures
-  if {[llength $problems]} {
-    incr failures
-    puts "FAIL $name: [llength $problems] problems, such as"
-    foreach problem [lrange $problems 0 4] { puts "  $problem" }
-  } else {
-    puts "PASS $name"
-  }
-}
-
-# Run one check, so that a check that cannot run fails
-proc check {name body} {
-  if {[catch {uplevel 1 [list report $name [uplevel 1 $body]]} message]} {
-    report $name [list "the check could not run: $message"]
-  }
-}
+source scripts/check_common.tcl
 
 # Read the layout at one corner, with that corner's grade
 puts "check_clock: reading $result_dir/$stage.odb at the $corner corner"

@@ -6,23 +6,7 @@ set floorplan_def $result_dir/2_floorplan.def
 set placed_def $result_dir/3_place.def
 set failures 0
 
-proc report {name problems} {
-  global failures
-  if {[llength $problems]} {
-    incr failures
-    puts "FAIL $name: [llength $problems] problems, such as"
-    foreach problem [lrange $problems 0 4] { puts "  $problem" }
-  } else {
-    puts "PASS $name"
-  }
-}
-
-# Run one check, so that a check that cannot run fails
-proc check {name body} {
-  if {[catch {uplevel 1 [list report $name [uplevel 1 $body]]} message]} {
-    report $name [list "the check could not run: $message"]
-  }
-}
+source scripts/check_common.tcl
 
 # Read the placed design
 puts "check_floorplan: reading $placed_def"

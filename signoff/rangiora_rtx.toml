@@ -132,6 +132,11 @@ what = "unread_input"
 names = ["ack_reserved"]
 reason = "the ACK event is fixed at 256 bits, and the engine uses none of its 20 reserved bits"
 
+[[allow]]
+what = "unread_input"
+names = ["rec_seq[20]", "rec_seq[21]", "rec_seq[22]", "rec_seq[23]", "rec_seq[24]", "rec_seq[25]", "rec_seq[26]", "rec_seq[27]", "rec_seq[28]", "rec_seq[29]", "rec_seq[30]", "rec_seq[31]"]
+reason = "records and completions store the low 20 bits of their sequence number, and a fetch request rebuilds the full number from una"
+
 [power]
 mode = "func"
 # sources: the feed points on M7 where the top's M8 straps cross, given once the floorplan fixes the outline and strap pitch
