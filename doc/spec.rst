@@ -788,33 +788,47 @@ spread over the core. The cell power comes from the activity of the
 test=workload run, which does not exist yet, so the total drop is not known.
 The sign-off run computes it.
 
-Figures still to be measured
-----------------------------
+Estimates against measurements
+------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value here
-     - Measured by
-   * - cell area and instance count
-     - 9,000 um², 50,000 (estimate)
-     - synthesis
+     - Planned
+     - Measured
+     - Run
+   * - instance count after synthesis
+     - 50,000 (estimate)
+     - 72,345
+     - holdback_rate
    * - ``HOLES`` and core outline
      - 4, 247 x 284 um
-     - synthesis, fixed at RTL freeze
-   * - U1 delay
-     - 790 ps plain (estimate)
-     - synthesis and the placement run
-   * - clock insertion delay and skew
+     - 3, 258.98 x 297.81 um at 56.00%
+     - HOLES sizing, route_1
+   * - clock insertion delay and skew at SS
      - 310 to 360 ps (estimate)
-     - sign-off run
-   * - static IR drop
-     - macros only known
-     - sign-off run
+     - 296.4 ps and 43.7 ps
+     - route_1
+   * - worst setup and hold over modes and corners
+     - met
+     - +31.7 ps and +9.2 ps
+     - route_2
    * - ACK interval, ACK to fetch
      - 2 cycles, 9 cycles
+     - 2.000 cycles, 9 cycles
      - test=workload, test=latency
+   * - static IR drop
+     - 2% per rail
+     - not yet measured
+     - sign-off run
    * - macro timing
      - 249 ps and 57 ps derated
      - stays an estimate, from typical-only models
+     -
+
+The instance count is 45% above the estimate. The framer alone takes about
+25,000 instances and the completion holdback about 22,000, against the plan's
+assumption of about 9,000 um² of cells for the whole block. The outline was
+computed again from the measured cell area at the 56% utilization that the
+requirements set, which keeps the height-to-width ratio at 1.15.
