@@ -820,8 +820,8 @@ Estimates against measurements
      - test=workload, test=latency
    * - static IR drop
      - 2% per rail
-     - not yet measured
-     - sign-off run
+     - 0.51% VDD, 0.45% VSS (estimate, all M7 pins fed)
+     - route_2, partial sign-off
    * - macro timing
      - 249 ps and 57 ps derated
      - stays an estimate, from typical-only models

@@ -101,3 +101,38 @@ checks then passed in every mode and corner:
    * - Electrical items passed
      - 13 of 13
      - 13 of 13
+
+Partial sign-off of route_2
+---------------------------
+
+The sign-off command then ran on the same layout with the groups that do not
+need the DRC and LVS decks, the clock check or gate-level simulation
+(``--only size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,sdc,constrained,exceptions,goals``):
+
+::
+
+    PASS  size         2 of 2 items passed
+    FAIL  structure    6 of 7 items passed
+          fail unread_input: 12 unread inputs not listed under [[allow]] what = "unread_input": rec_seq[20], ...
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+
+Static IR drop at the typical corner was 0.51% on VDD and 0.45% on VSS,
+against 2%. These figures are estimates: the command fed each net over all
+24 of its M7 pin shapes with ideal supplies, not over the points where the
+top's M8 grid would cross, and the macros' power is only the figures that the
+specification gives. The structure miss is the upper 12 bits of ``rec_seq``,
+which the engine never reads because records and completions keep 20-bit
+sequence values. The configuration now lists them under ``[[allow]]`` with
+that reason; the check was not run again. The sdc, constrained, exceptions
+and goals checks were still running when this record was written. The DRC,
+LVS, clock, gate-level simulation, equivalence and RTL checks have not run on
+this layout, so the block is not signed off.
