@@ -13,7 +13,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: all ci grade grade-check synth eqcheck sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
+.PHONY: all ci feeds feeds-check grade grade-check synth eqcheck sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -62,6 +62,7 @@ endif
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 signoff-lock:
@@ -70,8 +71,29 @@ signoff-lock:
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
-signoff: final handoff layout-checks layout-cases xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff
+# Feed points for static IR drop, on M7 where the top's M8 straps would cross
+# Each rail's M8 straps are taken 40 um apart, as the integration notes state.
+FEEDS := signoff/$(TOP).feeds.toml
+FEED_ARGS := --layer M7 --pitch 40 --first VDD=10 --first VSS=30
+
+$(BUILD)/feeds/$(TOP).feeds.toml: $(BUILD)/final/$(TOP).def scripts/feed_points.py
+	@mkdir -p $(@D)
+	python3 scripts/feed_points.py --def $< $(FEED_ARGS) --out $@
+
+feeds-check: $(BUILD)/feeds/$(TOP).feeds.toml
+	@if cmp -s $< $(FEEDS); then \
+	  echo "feeds: $(FEEDS) matches the final layout"; \
+	else \
+	  diff $< $(FEEDS) | head -20; \
+	  echo "feeds: $(FEEDS) is out of date, run make feeds" >&2; \
+	  exit 1; \
+	fi
+
+feeds: $(BUILD)/feeds/$(TOP).feeds.toml
+	cp $< $(FEEDS)
+
+signoff: final handoff layout-checks layout-cases xcheck feeds-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # Continuous integration
 ci: grade-check xcheck signoff-lock place pnr-check-case eqcheck signoff-early

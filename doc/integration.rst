@@ -162,13 +162,15 @@ them and connect to every strap. M8 and M9 are free over the whole block for
 the top's power grid. The block routes signals on M1 to M7 only, and the LEF
 abstract blocks those layers for the top.
 
-The block's static IR drop is at most 2% of the supply on each rail,
-computed with feed points on M7 where an M8 grid of the top would cross the
-straps. The drop of the top's grid down to those points adds to it, so the
+The block's VDD and VSS straps on M7 alternate, each rail every 10.8 um. The
+block's static IR drop is at most 2% of the supply on each rail, computed with
+feed points on M7 where an M8 grid of the top would cross the straps. The top's
+M8 straps are taken to run east to west, one VDD strap every 40 um from
+y = 10 um and one VSS strap every 40 um from y = 30 um, which gives 192 VDD
+and 168 VSS feed points (``make feeds`` writes them from the final layout).
+The drop of the top's grid down to those points adds to the block's, so the
 chip's budget must hold both. If the top's M8 straps are further apart than
-the feed points assumed, the block's drop rises and must be computed again.
-The block's power will come from the sign-off run, with the activity of the
-sustained workload, and neither has been run yet.
+40 um, the block's drop rises and must be computed again.
 
 Hand-off views
 --------------

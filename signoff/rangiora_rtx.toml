@@ -1,7 +1,10 @@
 # Rangiora-RTX sign-off configuration
 
-include = "signoff/rangiora_rtx.limits.toml"
+include = ["signoff/rangiora_rtx.limits.toml", "signoff/rangiora_rtx.feeds.toml"]
 design = "design.json"
+
+# Layout tools at this size take several times their default time
+patience = 4
 
 [files]
 synth = "build/synth/rangiora_rtx.v"
@@ -137,6 +140,6 @@ what = "unread_input"
 names = ["rec_seq[20]", "rec_seq[21]", "rec_seq[22]", "rec_seq[23]", "rec_seq[24]", "rec_seq[25]", "rec_seq[26]", "rec_seq[27]", "rec_seq[28]", "rec_seq[29]", "rec_seq[30]", "rec_seq[31]"]
 reason = "records and completions store the low 20 bits of their sequence number, and a fetch request rebuilds the full number from una"
 
+# Static IR drop is fed on M7 where the top's M8 straps cross, in the included feed points
 [power]
 mode = "func"
-# sources: the feed points on M7 where the top's M8 straps cross, given once the floorplan fixes the outline and strap pitch
