@@ -68,6 +68,24 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Check the hand-off views against the final layout and each other, and see the
+# check fail on a fast model written with the slow corner's delays
+VIEWS_CASE_DIR := $(BUILD)/views_case
+
+handoff-check: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
+	@$(PYTHON_EXE) scripts/check_views.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def --python-gds
+
+handoff-check-case: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
+	@rm -rf $(VIEWS_CASE_DIR) && mkdir -p $(VIEWS_CASE_DIR)
+	@for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(VIEWS_CASE_DIR)/; done
+	@rm $(VIEWS_CASE_DIR)/$(TOP)_fast.lib
+	@sed 's/^library ($(TOP)_slow)/library ($(TOP)_fast)/' $(HANDOFF_DIR)/$(TOP)_slow.lib > $(VIEWS_CASE_DIR)/$(TOP)_fast.lib
+	@python3 scripts/check_views.py --dir $(VIEWS_CASE_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
+	  > $(VIEWS_CASE_DIR)/check.log 2>&1; \
+	  grep -E '^FAIL' $(VIEWS_CASE_DIR)/check.log; \
+	  grep -q '^FAIL liberty/corners' $(VIEWS_CASE_DIR)/check.log || { echo "handoff-check-case: the check passed a fast model with slow delays" >&2; exit 1; }; \
+	  echo "handoff-check-case: the check failed the fast model with slow delays, as it should"
+
 # Measure the clock tree at each corner, and see the check fail on a tree with known faults
 CLOCK_CASE := tests/cases/check_clock_faults.tcl
 
@@ -149,8 +167,8 @@ final: finish gds
 	@echo "layout: $@ is built"
 handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).gds
 	@echo "layout: $@ views are in $(HANDOFF_DIR)"
-layout-checks: clock-check slvt-check scan-check
-layout-cases: clock-check-case slvt-check-case scan-check-case
+layout-checks: clock-check slvt-check scan-check handoff-check
+layout-cases: clock-check-case slvt-check-case scan-check-case handoff-check-case
 
 .PHONY: cts route eco finish gds final handoff layout-checks layout-cases
-.PHONY: clock-check clock-check-case slvt-check slvt-check-case scan-check scan-check-case
+.PHONY: handoff-check handoff-check-case clock-check clock-check-case slvt-check slvt-check-case scan-check scan-check-case
