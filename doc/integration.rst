@@ -197,16 +197,25 @@ Hand-off views
      - Verilog of the routed block, with the scan chains stitched
      - one
    * - SPEF
-     - extracted parasitics
-     - slow (max RC) and fast (min RC)
+     - extracted parasitics, the same at both corners because the kit has
+       one set of extraction rules
+     - slow and fast
    * - SDC
      - the constraints that the block was closed with
      - ``func`` and ``shift``
 
 The timing model is written without driving cells so that its arcs do not
 count the clock pin's driver, and one corner at a time so that the FF model
-carries the fast clock-to-output that top-level hold depends on. No routed
-database exists yet in this revision, so the views have not been built.
+carries the fast clock-to-output that top-level hold depends on. The layout
+tool's model writer leaves ``set_timing_derate`` out, so the model is first
+written without the grade. In the same session every port is then timed from
+an ideal clock edge with and without the grade, and each arc of the port is
+shifted by the change in the port's worst setup or hold slack
+(``scripts/derate_model.py``). The shift is exact for the worst path of each
+port and taken as constant across the slew and load table. Register paths
+and port-to-port paths (the APB read data) are measured apart.
+``make handoff-check`` compares the views with the routed layout and with
+each other.
 
 Scan
 ----
@@ -230,9 +239,10 @@ Scan
 Every flop is on one of the 16 chains, and no chain mixes clocks. Shift runs
 at 100 MHz with both clocks at 10 ns. Hold ``rst_n`` and ``presetn`` high
 while you shift. In functional use tie ``scan_enable`` and ``scan_mode`` to
-0. The chains are stitched by location after the first global placement, so
-their lengths are not known yet. The RTL drives ``scan_out`` to 0, and only
-the netlist drives the chains.
+0. The chains are stitched by location after the first global placement.
+Chain 0 has 115 flops, and chains 1 to 15 have 1,341 flops each except chain
+12, which has 1,340. The RTL drives ``scan_out`` to 0, and only the netlist
+drives the chains.
 
 Software
 --------

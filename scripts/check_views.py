@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--models", help="folder of the timing models written without the grade")
     parser.add_argument("--python-gds", action="store_true", help="read the GDS with the klayout module")
     args = parser.parse_args()
     base = "%s/%s" % (args.dir, args.top)
@@ -128,6 +129,19 @@ def main():
         report(set(pins) == signals, "liberty/%s/pins" % corner,
                "%d pins, %d missing, %d extra" % (len(pins), len(signals - set(pins)), len(set(pins) - signals)))
         worst[corner] = pins
+    # See the grade in each model, against the model written without it
+    if args.models:
+        for corner in worst:
+            plain = read("%s/%s_%s.model.lib" % (args.models, args.top, corner))
+            if plain is None:
+                continue
+            plain = liberty_pins(plain)
+            shifts = [worst[corner][name] - plain[name] for name in worst[corner]
+                      if worst[corner][name] is not None and plain.get(name) is not None]
+            report(len(shifts) > 0 and min(shifts) > 0, "liberty/%s/grade" % corner,
+                   "clock-to-output later by %.1f to %.1f ps on %d outputs"
+                   % (min(shifts, default=0), max(shifts, default=0), len(shifts)))
+
     if len(worst) == 2:
         compared = [name for name in worst["slow"] if worst["slow"][name] is not None
                     and worst["fast"].get(name) is not None]
