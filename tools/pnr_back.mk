@@ -59,10 +59,13 @@ $(FINAL_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
 # Write each corner's views in a session of its own
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl $(PNR_BACK_COMMON)
+# The model is written without the grade and shifted by it afterwards.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl scripts/derate_model.py $(PNR_BACK_COMMON)
 	@echo "pnr: $* corner views, log in $(PNR_DIR)/views_$*.log"
 	@$(PNR_BACK_ENV) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/views.tcl \
 	  > $(PNR_DIR)/views_$*.log 2>&1 || { tail -30 $(PNR_DIR)/views_$*.log; exit 1; }
+	@python3 scripts/derate_model.py --model $(PNR_DIR)/$(TOP)_$*.model.lib \
+	  --deltas $(PNR_DIR)/$(TOP)_$*.derate.tsv --out $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -73,7 +76,8 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 VIEWS_CASE_DIR := $(BUILD)/views_case
 
 handoff-check: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
-	@$(PYTHON_EXE) scripts/check_views.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def --python-gds
+	@$(PYTHON_EXE) scripts/check_views.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
+	  --models $(PNR_DIR) --python-gds
 
 handoff-check-case: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
 	@rm -rf $(VIEWS_CASE_DIR) && mkdir -p $(VIEWS_CASE_DIR)
