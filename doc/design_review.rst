@@ -152,12 +152,13 @@ fields added after the second review.
 
 The first review did not check static IR drop, congestion beyond track
 counts, hold on the macro inputs, or the APB command handshake cut by a core
-reset. Hold at the macro inputs at SS and FF is covered by the sign-off
-command's slack check on the routed layout (route_2 in ``runs/``), and
-congestion by the router's overflow and violation counts of route_1. Static
-IR drop is left to the full sign-off run, which has not yet run on the
-routed layout. The test=core_reset run covers the handshake cut by a core
+reset. Each is now covered by a run. Hold at the macro inputs at SS and FF is
+covered by the sign-off command's slack check on the routed layout (signoff_1
+in ``runs/``, worst hold +9.2 ps), congestion by the router's overflow and
+violation counts and the routing check of the same run, and static IR drop by
+its IR check, fed where the top's M8 straps cross (0.91% on the worse rail,
+against 2%). The test=core_reset run covers the handshake cut by a core
 reset.
 
-Every testbench run named above exists and passes. Rows whose last column
-names the sign-off run are covered only once that run is made.
+Every testbench run named above exists and passes, on the RTL and on the
+synthesized and final netlists (signoff_1, bench and gatesim checks).

@@ -170,7 +170,10 @@ y = 10 um and one VSS strap every 40 um from y = 30 um, which gives 192 VDD
 and 168 VSS feed points (``make feeds`` writes them from the final layout).
 The drop of the top's grid down to those points adds to the block's, so the
 chip's budget must hold both. If the top's M8 straps are further apart than
-40 um, the block's drop rises and must be computed again.
+40 um, the block's drop rises and must be computed again. On the sustained
+workload at the typical corner the block draws 86.25 mW, of which 68.02 mW
+are in the SRAM macros, and its drop is 0.76% on
+VDD and 0.91% on VSS (run signoff_1).
 
 Hand-off views
 --------------

@@ -477,7 +477,11 @@ With the macro area of 29,754 um², about 9,000 um² of cells for 50,000
 instances and about 500 um² of taps, the core is about 70,100 um². At a
 height-to-width ratio of 1.15 that is about 247 um wide and 284 um tall.
 These figures are estimates until synthesis measures the cell area. The
-outline is fixed at RTL freeze from that measurement.
+outline is fixed at RTL freeze from that measurement. Synthesis of the frozen
+RTL gives 40,961 um² with the macros, and with scan flops and taps the
+floorplan holds 43,192 um² of instances. At 56.00% that is a core of 258.984
+by 297.810 um (77,128 um², height to width 1.150) and a die of 263.304 by
+302.130 um (79,552 um²), as built by ``make final`` in run signoff_1.
 
 The six 2048x39 macros are 166.6 um tall, 59% of the core height, so no two
 of them can be stacked. Each gets its own column, and the six columns take
@@ -699,8 +703,9 @@ their budgets are in the integration notes.
 
 U1 is the tightest stage. Built plainly it is estimated at 790 ps, which
 leaves less than the skew limit, so U1 rebases and compares in carry-save
-form and takes one carry chain off the path. No stage has been synthesized
-yet, so every logic delay here is an estimate.
+form and takes one carry chain off the path. These logic delays are the
+plan's estimates. The routed layout meets the clock with +31.7 ps of setup
+slack at SS (signoff_1).
 
 Throughput
 ----------
@@ -784,9 +789,8 @@ fixed by the requirements:
 
 The macros draw 44.6 mA per rail. The six 2048x39 columns carry the densest
 load, 0.89 W/mm² over their own area, against 0.45 W/mm² for all macro power
-spread over the core. The cell power comes from the activity of the
-test=workload run, which does not exist yet, so the total drop is not known.
-The sign-off run computes it.
+spread over the core. The sign-off run signoff_1 takes the cell power from
+the activity of the sustained workload and gives 86.25 mW in all, and a drop of 0.76% on VDD and 0.91% on VSS.
 
 Estimates against measurements
 ------------------------------
@@ -805,23 +809,23 @@ Estimates against measurements
    * - ``HOLES`` and core outline
      - 4, 247 x 284 um
      - 3, 258.98 x 297.81 um at 56.00%
-     - HOLES sizing, route_1
+     - HOLES sizing, signoff_1
    * - clock insertion delay and skew at SS
      - 310 to 360 ps (estimate)
      - 296.4 ps and 43.7 ps
-     - route_1
+     - signoff_1
    * - worst setup and hold over modes and corners
      - met
      - +31.7 ps and +9.2 ps
-     - route_2
+     - signoff_1
    * - ACK interval, ACK to fetch
      - 2 cycles, 9 cycles
      - 2.000 cycles, 9 cycles
      - test=workload, test=latency
    * - static IR drop
      - 2% per rail
-     - 0.51% VDD, 0.45% VSS (estimate, all M7 pins fed)
-     - route_2, partial sign-off
+     - 0.76% VDD, 0.91% VSS, fed where the top's M8 straps cross
+     - signoff_1
    * - macro timing
      - 249 ps and 57 ps derated
      - stays an estimate, from typical-only models

@@ -8,6 +8,9 @@ mode with ideal clocks and wire estimates from placement. Routed runs give the
 sign-off command's worst slack over both modes and all corners, on extracted
 parasitics; overflow is the global router's and DRC the router's own check.
 Area is the design area that the layout reports, macros included.
+``signoff.csv`` holds the main figures of the latest whole sign-off run. It is
+written by the sign-off command under ``make signoff SIGNOFF_FLAGS=--record``,
+and later runs compare their figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +63,11 @@ Area is the design area that the layout reports, macros included.
      - 0
      - 0
      - 45,990
+   * - `signoff_1 <signoff_1.rst>`_
+     - routed, GDS, whole sign-off (PASS)
+     - +31.7
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows)
+     - 45,991

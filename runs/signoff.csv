@@ -1,0 +1,16 @@
+name,figure,value
+rangiora_rtx,bench_ack_interval_cycles,2
+rangiora_rtx,bench_ack_to_fetch_cycles,9
+rangiora_rtx,cell_area_um2,15886
+rangiora_rtx,core_area_um2,77128
+rangiora_rtx,die_area_um2,79552
+rangiora_rtx,excepted_endpoints,704
+rangiora_rtx,exceptions,12
+rangiora_rtx,hold_slack_ns,0.009151
+rangiora_rtx,max_delays_ns,1
+rangiora_rtx,period_ns,1
+rangiora_rtx,power_mw,86.2506
+rangiora_rtx,setup_slack_ns,0.0317
+rangiora_rtx,synth_cells,72332
+rangiora_rtx,timed_endpoints,86618
+rangiora_rtx,wire_length_um,723781
