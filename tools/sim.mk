@@ -7,7 +7,7 @@ SIM_BENCH := $(filter-out tb/rtx_xcheck_tb.sv,$(wildcard tb/*.sv))
 SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIM_THREADS := 4
 
-.PHONY: sim sim-verilator xcheck
+.PHONY: sim sim-verilator xcheck xcheck-case
 
 # Each run is named as the sign-off command names it, from the bench's plusargs
 # in design.json, and passes when the last line it prints is BENCH PASS.
@@ -66,3 +66,19 @@ xcheck: $(SIM_DIR)/rtx_xcheck_tb.f
 	last=$$(grep -v '^poppy: ' $(SIM_DIR)/xcheck.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ]; then echo "xcheck: pass"; \
 	else grep -m 5 "BENCH FAIL\|error" $(SIM_DIR)/xcheck.log; echo "xcheck: FAIL"; exit 1; fi
+
+# See the four-state check fail on a copy whose fch_valid register has no reset
+XCHECK_CASE_DIR := $(SIM_DIR)/xcheck_case
+
+xcheck-case: $(SIM_DIR)/rtx_xcheck_tb.f
+	@rm -rf $(XCHECK_CASE_DIR) && mkdir -p $(XCHECK_CASE_DIR)
+	@sed "s/fch_valid <= 1'b0;/fch_valid <= fch_valid;/" rtl/rtx_fetch_queue.v > $(XCHECK_CASE_DIR)/rtx_fetch_queue.v
+	@grep -q 'fch_valid <= fch_valid;' $(XCHECK_CASE_DIR)/rtx_fetch_queue.v || { echo "xcheck-case: the fault was not planted" >&2; exit 1; }
+	@sed 's|^rtl/rtx_fetch_queue.v$$|$(XCHECK_CASE_DIR)/rtx_fetch_queue.v|' $< > $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f
+	@grep -q '^$(XCHECK_CASE_DIR)/rtx_fetch_queue.v$$' $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f || { echo "xcheck-case: the copy is not in the file list" >&2; exit 1; }
+	@poppy sim -f $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f --top rtx_xcheck_tb --timescale 1ns/1ps --threads 1 \
+	  +period_ns=$(SIM_PERIOD) > $(XCHECK_CASE_DIR)/xcheck.log 2>&1 < /dev/null; \
+	last=$$(grep -v '^poppy: ' $(XCHECK_CASE_DIR)/xcheck.log | tail -n 1); \
+	grep -m 3 "BENCH FAIL\|error" $(XCHECK_CASE_DIR)/xcheck.log; \
+	if [ "$$last" = "BENCH PASS" ]; then echo "xcheck-case: the check passed a register without reset" >&2; exit 1; fi; \
+	echo "xcheck-case: the check failed the register without reset, as it should"
