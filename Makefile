@@ -92,8 +92,8 @@ feeds-check: $(BUILD)/feeds/$(TOP).feeds.toml
 feeds: $(BUILD)/feeds/$(TOP).feeds.toml
 	cp $< $(FEEDS)
 
-signoff: final handoff layout-checks layout-cases xcheck feeds-check
+signoff: final handoff layout-checks layout-cases xcheck xcheck-case feeds-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # Continuous integration
-ci: grade-check xcheck signoff-lock place pnr-check-case eqcheck signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock place pnr-check-case eqcheck signoff-early

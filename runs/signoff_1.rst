@@ -122,7 +122,10 @@ In the same ``make signoff``, before the sign-off command:
     feeds: signoff/rangiora_rtx.feeds.toml matches the final layout
 
 Each planted case failed its check as it should (a faulty clock tree, a
-layout over the SLVT share, a broken scan chain). The hand-off view check
+layout over the SLVT share, a broken scan chain). The four-state check's own
+case (``make xcheck-case``, a copy in which ``fch_valid`` has no reset) was
+added after this run and fails as it should. The feed-point comparison was
+seen to fail once by hand, on a list with one point moved by 1 um. The hand-off view check
 (``make handoff-check``) was added after this run, together with the grade
 shift of the timing models, and ran on this run's layout afterwards.
 
