@@ -163,8 +163,11 @@ What this run does not show
 
 - The lock check was not applicable in the clean checkout, which had no
   locked files beside it. It passes in the working tree and in CI.
-- DRC ran on 168 of the 837 windows that the command draws. The 80,394
-  markers in rules that stock blocks break too were not judged.
+- DRC ran on 168 of the die's 837 windows. Three more draws on the same
+  layout (``--only drc --seed 2``, ``3`` and ``4``, 168 windows each) passed
+  too. How far the four draws overlap was not measured, so some windows may
+  not have been checked. The 80,394 to 82,662 markers of each draw in rules
+  that stock blocks break too were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and took the SRAM macros as their LEF pins.
 - The RTL check proved all but 249 of 62,895 compare points, which rest on
