@@ -162,7 +162,7 @@ What this run does not show
 ---------------------------
 
 - The lock check was not applicable in the clean checkout, which had no
-  locked files beside it. It passes in the working tree and in CI.
+  locked files beside it. It passes when run alone in the working tree (``signoff lock``).
 - DRC ran on 168 of the die's 837 windows. Three more draws on the same
   layout (``--only drc --seed 2``, ``3`` and ``4``, 168 windows each) passed
   too. How far the four draws overlap was not measured, so some windows may
