@@ -2,6 +2,8 @@
 
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# A Python with the klayout module, for the GDS merge and the view check
+PYTHON_EXE ?= python3
 
 # Design files from design.json
 TOP := $(shell jq -r '.top' design.json)
