@@ -71,3 +71,11 @@ and later runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows)
      - 45,991
+   * - `signoff_2 <signoff_2.rst>`_
+     - routed, GDS, whole sign-off (PASS), figures equal to signoff_1
+     - +31.7
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows)
+     - 45,991
