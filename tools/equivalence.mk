@@ -11,7 +11,7 @@ EQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder behind build/ with every input copied one level down.
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in/lib
 	@echo "eqcheck: writing the reference from $(words $(RTL_FILES)) RTL files"
