@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: all ci feeds feeds-check grade grade-check synth eqcheck sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
+.PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -44,8 +44,8 @@ grade: $(BUILD)/grade/grade.sdc
 # The equivalence include comes last, since the layout's include may name a
 # later netlist for it to prove.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/eqcheck.mk,$(wildcard tools/*.mk))
-include tools/eqcheck.mk
+include $(filter-out tools/synth.mk tools/equivalence.mk,$(wildcard tools/*.mk))
+include tools/equivalence.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -98,4 +98,4 @@ signoff: final handoff layout-checks layout-cases xcheck xcheck-case feeds-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock place pnr-check-case eqcheck signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock place pnr-check-case equivalence signoff-early
