@@ -9,8 +9,9 @@ payload of each lost MPA FPDU, frames that payload again and holds back send
 completions until the cumulative ACK covers them.
 
 The block, ``rangiora_rtx``, is hardened as one level and closed flat on
-ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and about
-50,000 standard cells (estimate). The ports, the registers and the behaviour
+ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and
+72,345 standard-cell instances after synthesis, where the requirements
+estimate about 50,000. The ports, the registers and the behaviour
 that you see at them are given in the interface specification. This document
 gives the structure behind them and derives the sizes and margins of the
 layout.
@@ -458,7 +459,8 @@ Holes per connection
 ``HOLES`` is a parameter of the top (the ``RTX_HOLES`` define), 3 to 5, with
 4 planned and 3 chosen. It sets the scoreboard word, the U1 and U2 logic and the hole
 select, and moves the size more than any other choice. You set it after the
-first synthesis to the value that brings the instance count nearest 50,000,
+first synthesis to the value that brings the instance count nearest the
+requirements' estimate of 50,000,
 and then fix the outline from the measured cell area. The first synthesis of
 the full RTL gave 61,346, 61,761 and 65,579 instances at 3, 4 and 5, so
 ``HOLES`` is 3. When an event
@@ -831,8 +833,63 @@ Estimates against measurements
      - stays an estimate, from typical-only models
      -
 
-The instance count is 45% above the estimate. The framer alone takes about
-25,000 instances and the completion holdback about 22,000, against the plan's
-assumption of about 9,000 um² of cells for the whole block. The outline was
-computed again from the measured cell area at the 56% utilization that the
-requirements set, which keeps the height-to-width ratio at 1.15.
+The instance count is 45% above the requirements' estimate of about 50,000.
+Neither the design nor the outline was changed to meet the estimate: the
+outline was computed again from the measured cell area at the 56% utilization
+that the requirements set, which keeps the height-to-width ratio at 1.15. The
+table gives the instances of each unit (macros included) after synthesis of the frozen RTL
+(``make synth``, the netlist of run signoff_1) and of the RTL before the
+holdback was redesigned for its release rate (commit ac76f1e, synthesized
+with the same script).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Before the release-rate redesign
+     - Frozen RTL
+     - Registers, frozen RTL
+   * - Completion holdback (``u_holdback``)
+     - 10,771
+     - 22,248
+     - 8,527
+   * - Resend framer (``u_framer``)
+     - 25,675
+     - 25,378
+     - 5,855
+   * - Event pipeline: normalizer, scoreboard, lookup, fetch queue
+       (``u_pipe``)
+     - 21,509
+     - 21,367
+     - 5,550
+   * - Control (``u_ctrl``)
+     - 726
+     - 731
+     - 293
+   * - Top level and reset synchronizers
+     - 2,243
+     - 2,621
+     - 4
+   * - Total
+     - 60,924
+     - 72,345
+     - 20,229
+
+Most of the growth over the estimate lies in state that is kept in
+registers for each of the 256 connections, and in the 512-bit datapath of
+the framer:
+
+- The holdback's release rate (run holdback_rate) needs the end of each
+  ring's head completion in a register array and a ring read in every free
+  cycle. This added 11,477 instances to the holdback. The head-end array is
+  7,301 instances with 5,376 registers, and the ring pointers of all 256
+  connections are 7,795 instances with 2,048 registers.
+- The framer handles a 64-byte beat in every cycle. The marker insertion is
+  6,713 instances, the CRC32c over a whole beat 5,919, the output alignment
+  4,389 and the payload input 3,328.
+- The record tables keep a tail pointer for each connection in registers
+  (3,315 instances, 2,048 of them registers), and the open flags and
+  pending timeouts of all connections take another 3,673.
+- Synthesis keeps every register, including those that are constant or
+  equal to another from reset on, so that the sign-off command's RTL check
+  can follow them. How many instances this adds was not measured.
