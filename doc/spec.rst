@@ -840,7 +840,7 @@ that the requirements set, which keeps the height-to-width ratio at 1.15. The
 table gives the instances of each unit (macros included) after synthesis of the frozen RTL
 (``make synth``, the netlist of run signoff_1) and of the RTL before the
 holdback was redesigned for its release rate (commit ac76f1e, synthesized
-with the same script).
+with the same script, run holdback_rate).
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,56 @@ the falling clock edge. The project's clock-gate model can miss an enable
 change in Verilator at that instant, which the testbench has since fixed by
 driving 125 ps after the edge. The demand count above does not depend on it,
 but the old holdback was not measured again with the corrected testbench.
+
+Instances by unit
+-----------------
+
+To find where the instances went, the RTL of commit ac76f1e (before the
+redesign) and the frozen RTL were synthesized again with the synthesis script
+and constraints of commit 78becf4 (``make synth``). The counts include the
+13 macros, and the registers were counted in each netlist. The earlier
+synthesis script gave 61,346 instances before the redesign, so the script
+changes since then account for the difference to 60,924.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+     - Registers before
+     - Registers after
+   * - ``u_holdback``
+     - 10,771
+     - 22,248
+     - 2,697
+     - 8,527
+   * - ``u_framer``
+     - 25,675
+     - 25,378
+     - 5,855
+     - 5,855
+   * - ``u_pipe``
+     - 21,509
+     - 21,367
+     - 5,550
+     - 5,550
+   * - ``u_ctrl``
+     - 726
+     - 731
+     - 293
+     - 293
+   * - Top level and reset synchronizers
+     - 2,243
+     - 2,621
+     - 4
+     - 4
+   * - Total
+     - 60,924
+     - 72,345
+     - 14,399
+     - 20,229
+
+In the redesigned holdback the head-end array (``u_holdback.u_ends``) is
+7,301 instances with 5,376 registers, and the ring pointers
+(``u_holdback.u_pointers``) 7,795 instances with 2,048 registers.
