@@ -59,36 +59,70 @@ $(FINAL_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
 # Write each corner's views in a session of its own
-# The model is written without the grade and shifted by it afterwards.
+# The model writer grades the checks but not the delays, so every table is
+# brought to graded timing at its corners afterwards, from figures that the
+# session times there.
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl scripts/derate_model.py $(PNR_BACK_COMMON)
 	@echo "pnr: $* corner views, log in $(PNR_DIR)/views_$*.log"
-	@$(PNR_BACK_ENV) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/views.tcl \
-	  > $(PNR_DIR)/views_$*.log 2>&1 || { tail -30 $(PNR_DIR)/views_$*.log; exit 1; }
+	@start=$$(date +%s); \
+	  $(PNR_BACK_ENV) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/views.tcl \
+	    > $(PNR_DIR)/views_$*.log 2>&1 || { tail -30 $(PNR_DIR)/views_$*.log; exit 1; }; \
+	  echo "pnr: $* corner views took $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/views_$*.time
 	@python3 scripts/derate_model.py --model $(PNR_DIR)/$(TOP)_$*.model.lib \
-	  --deltas $(PNR_DIR)/$(TOP)_$*.derate.tsv --out $@
+	  --points $(PNR_DIR)/$(TOP)_$*.points.tsv --out $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Check the hand-off views against the final layout and each other, and see the
-# check fail on a fast model written with the slow corner's delays
+# Check the hand-off views against the final layout, graded timing and each other
+VIEWS_CHECK = scripts/check_views.py --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
+  --tech-lef $(firstword $(KIT_LEFS)) --models $(PNR_DIR)
 VIEWS_CASE_DIR := $(BUILD)/views_case
 
 handoff-check: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
-	@$(PYTHON_EXE) scripts/check_views.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
-	  --models $(PNR_DIR) --python-gds
+	@$(PYTHON_EXE) $(VIEWS_CHECK) --dir $(HANDOFF_DIR) --python-gds
 
-handoff-check-case: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py
-	@rm -rf $(VIEWS_CASE_DIR) && mkdir -p $(VIEWS_CASE_DIR)
-	@for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(VIEWS_CASE_DIR)/; done
-	@rm $(VIEWS_CASE_DIR)/$(TOP)_fast.lib
-	@sed 's/^library ($(TOP)_slow)/library ($(TOP)_fast)/' $(HANDOFF_DIR)/$(TOP)_slow.lib > $(VIEWS_CASE_DIR)/$(TOP)_fast.lib
-	@python3 scripts/check_views.py --dir $(VIEWS_CASE_DIR) --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
-	  > $(VIEWS_CASE_DIR)/check.log 2>&1; \
-	  grep -E '^FAIL' $(VIEWS_CASE_DIR)/check.log; \
-	  grep -q '^FAIL liberty/corners' $(VIEWS_CASE_DIR)/check.log || { echo "handoff-check-case: the check passed a fast model with slow delays" >&2; exit 1; }; \
-	  echo "handoff-check-case: the check failed the fast model with slow delays, as it should"
+# Link the hand-off views into a case folder, all but the one planted there
+# $(1) case, $(2) planted view
+define views_case_folder
+rm -rf $(VIEWS_CASE_DIR)/$(1) && mkdir -p $(VIEWS_CASE_DIR)/$(1) && \
+  for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(VIEWS_CASE_DIR)/$(1)/; done && \
+  rm $(VIEWS_CASE_DIR)/$(1)/$(2)
+endef
+
+# Run the check on a case folder and expect it to fail the named item
+# $(1) case, $(2) item, $(3) what was planted
+define views_case_check
+python3 $(VIEWS_CHECK) --dir $(VIEWS_CASE_DIR)/$(1) > $(VIEWS_CASE_DIR)/$(1)/check.log 2>&1; \
+  grep -E '^FAIL' $(VIEWS_CASE_DIR)/$(1)/check.log; \
+  grep -q '^FAIL $(2):' $(VIEWS_CASE_DIR)/$(1)/check.log || { echo "handoff-check-case: the check passed $(3)" >&2; exit 1; }; \
+  echo "handoff-check-case: the check failed $(3), as it should"
+endef
+
+# See the check fail on a fast model with the slow corner's delays, on a slow
+# model graded from figures 2 ps short, on a fast SPEF cut off after 100,000
+# nets, and on an abstract with an M8 obstruction and VDD on M8
+handoff-check-case: handoff $(FINAL_DIR)/$(TOP).def scripts/check_views.py scripts/derate_model.py
+	@$(call views_case_folder,slow_delays,$(TOP)_fast.lib)
+	@sed 's/^library ($(TOP)_slow)/library ($(TOP)_fast)/' $(HANDOFF_DIR)/$(TOP)_slow.lib \
+	  > $(VIEWS_CASE_DIR)/slow_delays/$(TOP)_fast.lib
+	@$(call views_case_check,slow_delays,liberty/corners,a fast model with slow delays)
+	@$(call views_case_folder,short_grade,$(TOP)_slow.lib)
+	@awk -F'\t' -v OFS='\t' '!/^#/ && $$8 != "none" { $$8 = sprintf("%.3f", $$8 + ($$3 == "early" ? 2 : -2)) } 1' \
+	  $(PNR_DIR)/$(TOP)_slow.points.tsv > $(VIEWS_CASE_DIR)/short_grade/short.points.tsv
+	@python3 scripts/derate_model.py --model $(PNR_DIR)/$(TOP)_slow.model.lib \
+	  --points $(VIEWS_CASE_DIR)/short_grade/short.points.tsv --out $(VIEWS_CASE_DIR)/short_grade/$(TOP)_slow.lib > /dev/null
+	@$(call views_case_check,short_grade,liberty/slow/optimism,a slow model graded 2 ps short)
+	@$(call views_case_folder,cut_spef,$(TOP)_fast.spef)
+	@awk '/^\*D_NET/ && ++nets > 100000 { exit } 1' $(HANDOFF_DIR)/$(TOP)_fast.spef > $(VIEWS_CASE_DIR)/cut_spef/$(TOP)_fast.spef
+	@$(call views_case_check,cut_spef,spef/fast/nets,a fast SPEF cut off)
+	@$(call views_case_folder,high_lef,$(TOP).lef)
+	@sed -e '/^  OBS/a\    LAYER M8 ;' -e '/^  OBS/a\      RECT  0 0 10 10 ;' -e '/^  PIN VDD/,/^  END VDD/s/LAYER M7/LAYER M8/' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_CASE_DIR)/high_lef/$(TOP).lef
+	@$(call views_case_check,high_lef,lef/layers,an abstract with M8 shapes)
+	@grep -q '^FAIL lef/supplies:' $(VIEWS_CASE_DIR)/high_lef/check.log || \
+	  { echo "handoff-check-case: the check passed VDD on M8" >&2; exit 1; }
 
 # Measure the clock tree at each corner, and see the check fail on a tree with known faults
 CLOCK_CASE := tests/cases/check_clock_faults.tcl
