@@ -7,7 +7,7 @@ SIM_BENCH := $(filter-out tb/rtx_xcheck_tb.sv,$(wildcard tb/*.sv))
 SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIM_THREADS := 4
 
-.PHONY: sim sim-verilator xcheck xcheck-case
+.PHONY: sim sim-verilator xcheck xcheck-case reopen-case staging-hold-case
 
 # Each run is named as the sign-off command names it, from the bench's plusargs
 # in design.json, and passes when the last line it prints is BENCH PASS.
@@ -82,3 +82,36 @@ xcheck-case: $(SIM_DIR)/rtx_xcheck_tb.f
 	grep -m 3 "BENCH FAIL\|error" $(XCHECK_CASE_DIR)/xcheck.log; \
 	if [ "$$last" = "BENCH PASS" ]; then echo "xcheck-case: the check passed a register without reset" >&2; exit 1; fi; \
 	echo "xcheck-case: the check failed the register without reset, as it should"
+
+# See the reopen check fail when an ACK of the earlier Open releases the new Open's first completion
+REOPEN_CASE_DIR := $(SIM_DIR)/reopen_case
+
+reopen-case: $(SIM_DIR)/rtx_tb.f
+	@rm -rf $(REOPEN_CASE_DIR) && mkdir -p $(REOPEN_CASE_DIR)
+	@echo "reopen-case: test=review with the planted stale release in Poppy, log in $(REOPEN_CASE_DIR)"
+	@poppy sim -f $< --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
+	  +test=review +plant=stale_release +period_ns=$(SIM_PERIOD) > $(REOPEN_CASE_DIR)/review.log 2>&1 < /dev/null; \
+	log=$(REOPEN_CASE_DIR)/review.log; \
+	grep -m 3 "BENCH FAIL" $$log; \
+	if grep -q "^BENCH FAIL: cycle [0-9]*: completion conn [0-9]* cookie [0-9a-f]* of Open [0-9]* released by a request of Open" $$log; then \
+	  echo "reopen-case: the check failed the stale release, as it should"; \
+	elif grep -q "^BENCH PASS" $$log; then echo "reopen-case: the check passed a stale release" >&2; exit 1; \
+	else echo "reopen-case: the run ended without the check's message, see $$log" >&2; exit 1; fi
+
+# See a payload run fail when the staging SRAM loses its read data while idle
+STAGING_CASE_DIR := $(SIM_DIR)/staging_case
+STAGING_CASE_MODEL := tests/cases/sram_64x256_unheld.v
+
+staging-hold-case: $(SIM_DIR)/rtx_tb.f
+	@rm -rf $(STAGING_CASE_DIR) && mkdir -p $(STAGING_CASE_DIR)
+	@sed 's|^rtl/rtx_sram_64x256.v$$|$(STAGING_CASE_MODEL)|' $< > $(STAGING_CASE_DIR)/rtx_tb.f
+	@grep -q '^$(STAGING_CASE_MODEL)$$' $(STAGING_CASE_DIR)/rtx_tb.f || { echo "staging-hold-case: the planted model is not in the file list" >&2; exit 1; }
+	@echo "staging-hold-case: test=framer with $(STAGING_CASE_MODEL) in Poppy, log in $(STAGING_CASE_DIR)"
+	@poppy sim -f $(STAGING_CASE_DIR)/rtx_tb.f --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
+	  +test=framer +period_ns=$(SIM_PERIOD) > $(STAGING_CASE_DIR)/framer.log 2>&1 < /dev/null; \
+	log=$(STAGING_CASE_DIR)/framer.log; \
+	grep -m 3 "BENCH FAIL\|first differing byte" $$log; \
+	if grep -q "^BENCH FAIL: cycle [0-9]*: framed beat differs from the model" $$log; then \
+	  echo "staging-hold-case: the bench failed with a data mismatch, as it should"; \
+	elif grep -q "^BENCH PASS" $$log; then echo "staging-hold-case: the bench passed the planted model" >&2; exit 1; \
+	else echo "staging-hold-case: the run ended without a data mismatch, see $$log" >&2; exit 1; fi
