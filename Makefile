@@ -94,7 +94,7 @@ feeds-check: $(BUILD)/feeds/$(TOP).feeds.toml
 feeds: $(BUILD)/feeds/$(TOP).feeds.toml
 	cp $< $(FEEDS)
 
-signoff: final handoff layout-checks layout-cases xcheck xcheck-case feeds-check
+signoff: final handoff layout-checks layout-cases xcheck xcheck-case reopen-case staging-hold-case feeds-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # Continuous integration

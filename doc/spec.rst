@@ -364,8 +364,12 @@ would otherwise lose the timeout, because no later event would request its
 through the DMA engine, the framer, the transmit pipeline and ``rec_`` cannot
 deadlock.
 
-No output depends on an input port in the same cycle, and every ready and
-valid output is decoded from registers by a few gates at most.
+Only the APB read data and error (``apb_prdata``, ``apb_pslverr``) depend
+on input ports in the same cycle. They are decoded from the APB address and
+control inputs in the access phase, as the APB protocol expects, and timed
+from the ``pclk`` inputs to the ``pclk`` outputs. Every other output is
+decoded from registers, and every ready and valid output by a few gates at
+most.
 
 Memories
 --------
@@ -422,10 +426,19 @@ Memories
      -
      - 29,754.2
 
-Every macro is single port, and every read is registered at the macro. The
-kit's Verilog models of these macros OR each write into the word, and the
-64x256 model is empty. Every simulation uses the project's own behavioural
-model of each type instead, in which a write replaces the word.
+Every macro is single port, and every read is registered at the macro. A read
+enabled at a clock edge puts the word on the macro output after that edge, so
+the read latency is one cycle. A write replaces the whole word. The kit's
+Verilog models of these macros OR each write into the word, and the 64x256
+model is empty, so every simulation uses the project's own behavioural model
+of each type instead. The payload staging buffer reads its head beat ahead
+into the output of its two 64x256 macros and leaves it there until the framer
+takes it, so it relies on a macro keeping its read data on its output while it
+is not enabled (``ce`` low), until its next read or write. It does not use the
+output after a write, and reads the head beat again instead. Any macro that
+replaces one of these must do the same (integration notes, section SRAM
+macros). A testbench run with a 64x256 model whose output changes while the
+macro is idle fails (``make staging-hold-case``, run by make and not by CI).
 
 The kit gives these macros a typical view only, at 0.7 V and 25 C. The four
 types share the same figures:
@@ -525,7 +538,9 @@ or MY only, with the pins of a facing pair towards a common channel of 10 to
 12 um, sized for the routing and hold buffers of both. Macros and pins are
 placed by scripts that find them by name and by port prefix.
 
-The pin counts come from the port list of the RTL:
+The pin counts come from the port list of the RTL. The edge lengths are
+those of the planned outline, and the built die is 302.130 um tall and
+263.304 um wide, which only widens the pitch.
 
 .. list-table::
    :header-rows: 1
