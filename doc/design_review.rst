@@ -162,3 +162,82 @@ reset.
 
 Every testbench run named above exists and passes, on the RTL and on the
 synthesized and final netlists (signoff_1, bench and gatesim checks).
+
+Implementation review
+---------------------
+
+After the first whole sign-off (runs signoff_1 and signoff_2), what had been
+built was reviewed in the same way. The table gives the cases found, the fix
+and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The Liberty views added the grade to each arc as one shift, taken at
+       the port's worst path. The model writer already grades the checks, so
+       they carried the grade twice, and the early delays were up to 29.6 ps
+       (SS) and 13.5 ps (FF) faster than graded timing at a large load,
+       which is optimistic for hold at the top.
+     - high
+     - The model is written with the grade, and each delay table is scaled
+       and shifted, and each check table shifted, to meet graded timing at
+       the four corners of the table.
+     - ``make handoff-check`` (every table at its corners, 0.5 ps
+       tolerance), its planted model graded 2 ps short, run signoff_3
+   * - I2
+     - The fast SPEF was checked only for its design name.
+     - low
+     - Both SPEFs are held to the layout's nets, with their ends, units and
+       corner.
+     - ``make handoff-check``, its planted SPEF cut short, run signoff_3
+   * - I3
+     - The surviving mutant was called equivalent only in a closing note.
+     - low
+     - The argument is recorded: ``count > 1`` does not depend on bit 0 of
+       ``count``.
+     - run mutants_1
+   * - I4
+     - Release requests carry no generation. A request of an earlier Open
+       that reached a reopened connection's ring would release its
+       completions.
+     - medium
+     - None in the RTL: the check below never fired. The testbench checks
+       every completion released by an ACK against the Open of its request.
+     - test=review (a reopen at full APB speed with an ACK at each of 13
+       offsets, alone and after a Close, at three core clock periods),
+       ``make reopen-case``
+   * - I5
+     - The specification gave the requirements' estimate of about 50,000
+       instances as the planned size.
+     - low
+     - The specification gives the measured count by unit and the sources
+       of the growth.
+     - run holdback_rate (instances by unit)
+   * - I6
+     - The README listed the checks that did not apply without reasons.
+     - low
+     - Each has its reason from the report.
+     - run signoff_3
+   * - I7
+     - A top-level make target was named after a tool.
+     - low
+     - The target is ``make equivalence``.
+     - CI
+   * - I8
+     - The staging buffer relies on an SRAM holding its read data while
+       idle, which no document required of a replacement macro.
+     - medium
+     - The specification and the integration notes state it.
+     - ``make staging-hold-case``
+   * - I9
+     - DRC runs on a fifth of the windows in each draw, and the overlap of
+       the draws was not measured.
+     - medium
+     - None: the report gives the count of windows, not which ones.
+     - runs signoff_1 and signoff_3

@@ -1,75 +1,301 @@
 Rangiora-RTX integration notes
 ==============================
 
-Rangiora-RTX is delivered as one hardened block, ``rangiora_rtx``, placed
-once for each NIC port. It sits between the receive pipeline, the transmit
-pipeline and the host DMA engine of its port, and has an APB slave and scan
-pins for the chip. The behaviour at the ports and registers is in the
-interface specification, and the structure, outline and budgets are in the
-block specification. These notes give what you need to place, connect, time
-and power the block in the chip.
+Rangiora-RTX is the TCP retransmit and recovery engine of one NIC port. It
+is delivered as one hardened block, ``rangiora_rtx``, which you place once
+for each port. It takes ACK events from the receive pipeline and FPDU records
+and completions from the transmit pipeline, asks the host DMA engine for the
+payload of each lost FPDU, and returns the framed FPDUs and the released
+completions to the transmit pipeline. The chip reaches it through an APB
+slave and its scan pins. The block is closed flat on ASAP7 at 1.0 GHz to the
+long-life grade and contains 13 SRAM macros and 108,746 placed cells besides
+fill and taps (run signoff_1). The behaviour at the ports and registers is in
+the interface specification, and the structure, floorplan and budgets are in
+the block specification. These notes give what you need to place, connect,
+power, time and test the block in the chip.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run signoff_1)
+   * - Die, the outline of the LEF abstract
+     - 263.304 x 302.130 um (79,552 um²)
+   * - Core
+     - 258.984 x 297.810 um, 2.16 um inside the die on every side
+   * - Origin
+     - lower left corner of the die, at (0, 0) of the abstract
+   * - Height to width
+     - 1.150
+
+The outline was fixed at RTL freeze from the measured cell area at the
+starting utilization of 56% (block specification, section Floorplan). Every
+coordinate in these notes is in the block's own frame, from that origin.
+
+Orientation
+-----------
+
+Place the block in R0 (N) or MY (FN). R0 gives the edges of the pin table
+below. MY swaps the west and east edges, so the receive pipeline and the
+``rec_`` pins then face east, and ``frm_`` and ``cpl_`` face west.
+
+The other orientations are not allowed, for these reasons:
+
+- The west and east pins are on M4, which runs east to west, and the north
+  and south pins are on M5, which runs north to south. The M7 supply straps
+  run north to south so that the top's M8 straps can cross them. Any
+  rotation by 90 degrees would leave every pin on a layer that runs along its
+  edge and the M7 straps parallel to the top's M8 straps, and would also turn
+  the cell rows.
+- Every pin is centred on a track of the kit (0.048 um pitch, 0.012 um
+  offset on M4 and M5). With the origin on a multiple of 0.048 um the pins
+  stay on the top's tracks in R0 and in MY. The die height of 302.130 um is
+  not a whole number of M4 pitches, so MX and R180 would put the west and
+  east pins off the top's M4 tracks, and they would also move the feed
+  points of the power section.
+
+The abstract has no SYMMETRY statement, so give the orientation explicitly
+when you place the block.
+
+Keep-outs
+---------
+
+The LEF abstract obstructs M1 to M7 over the whole outline, so the top can
+neither place nor route on those layers inside it. The block routes its
+signals on M2 to M7 and has no wire on M8 or M9 (run signoff_2), so M8 and
+M9 are free over the whole block for the top's power grid and wires. The
+block's parasitics were extracted with nothing above M7. A top wire over the
+block therefore adds coupling to the block's M7 nets that its SPEF does not
+contain, and no run has measured it.
+
+The block's rows lie in the core, 2.16 um inside the outline on every side.
+No halo for the top's cells around the block has been set or checked, so keep
+the one that your chip's rules give for hard macros.
 
 Pins
 ----
 
 Each interface has its own edge, chosen from the data flow inside the block.
+The positions are pin centres along the edge, from the abstract of run
+signoff_2 (the layout of signoff_1). The LEF abstract gives the exact shape
+of every pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins, in order
+   * - Pins
+     - Edge
      - Layer
-   * - west
-     - ``ack_`` in the north half, ``clk`` and ``rst_n`` at mid-height,
-       ``rec_`` in the south half
+     - Count
+     - Position (um)
+     - Neighbour
+   * - ``ack_``
+     - west
      - M4
-   * - south
-     - ``fch_`` in the west part, under the record banks, then ``pay_``
-       towards the east
-     - M5
-   * - east
-     - ``cpl_`` at the north end, then ``frm_`` towards the south
+     - 258
+     - y = 154.1 to 299.0
+     - receive pipeline
+   * - ``clk``, ``rst_n``
+     - west
      - M4
-   * - north
-     - ``scan_enable``, ``scan_mode`` and ``scan_in[14:0]`` in the west
-       part, ``pclk``, ``presetn``, ``apb_``, ``scan_in[15]`` and
-       ``scan_out[15]`` in the middle, ``scan_out[14:0]`` in the east part
+     - 2
+     - y = 151.1 and 149.9
+     - chip clock and reset
+   * - ``rec_``
+     - west
+     - M4
+     - 98
+     - y = 3.0 to 148.0
+     - transmit pipeline
+   * - ``fch_``
+     - south
      - M5
+     - 66
+     - x = 46.5 to 56.3
+     - DMA engine
+   * - ``pay_``
+     - south
+     - M5
+     - 587
+     - x = 140.4 to 224.8
+     - DMA engine
+   * - ``frm_``
+     - east
+     - M4
+     - 563
+     - y = 3.0 to 91.7
+     - transmit pipeline
+   * - ``cpl_``
+     - east
+     - M4
+     - 66
+     - y = 216.7 to 226.1
+     - transmit pipeline
+   * - ``apb_``, ``pclk``, ``presetn``
+     - north
+     - M5
+     - 83
+     - x = 146.7 to 161.0
+     - APB and chip control
+   * - ``scan_``
+     - north
+     - M5
+     - 34
+     - x = 104.8 to 159.9
+     - scan controller
 
-Within a group the bits follow their index. The LEF abstract gives the
-exact positions, and the block specification, section Floorplan, gives the
-pin count of each edge. Bring each interface to its own edge, so that no
-net has to cross the block. The ``fch_`` and ``pay_`` nets of the DMA
-engine, which sits across the die, arrive from the south.
+The edges carry 358 (west), 653 (south), 629 (east) and 117 (north) pins,
+1,757 in all. On the north edge ``scan_enable`` is at x = 104.8 um with the
+pins of chains 0, 1 and 10 to 15 beside it (x = 106.7 to 108.9 um).
+``scan_mode`` is at x = 150.3 um, and the pins of chains 2 to 9 sit among the
+APB pins (x = 157.7 to 159.9 um). Each chain's ``scan_in`` is next to its
+``scan_out``.
 
-Clocks and resets
------------------
+Bring each interface to its own edge, so that no net has to cross the block.
+The transmit pipeline reaches two edges, west for ``rec_`` and east for
+``frm_`` and ``cpl_``. The DMA engine sits across the die, so its ``pay_``
+inputs carry the largest external delay and arrive from the south.
 
-``clk`` (1.0 GHz) and ``rst_n`` enter on the west edge, ``pclk`` (100 MHz)
-and ``presetn`` on the north edge. The two clocks are asynchronous, and each
-reset is asynchronous to its clock. The block synchronizes each reset itself,
-so you can drive both from any source and release them in any order. Each
-reset pin must stay low for the time that the interface specification gives
-in its section Clocks and resets, with both clocks running. Either reset may
-be asserted alone at any time, and the interface specification says what
-each does.
+Power
+-----
 
-The block's clock tree is built for at most 350 ps insertion delay, and the
-timing model gives the value reached. Balance the top's tree so that the
-registers that drive and take the block's ports see the clock at the mean
-arrival of the block's own registers, because every port budget below counts
-from it.
+The block's supply pins are its M7 straps. There are 24 VDD and 24 VSS
+straps, 0.544 um wide and alternating, each rail every 10.8 um, with VDD
+centred at x = 9.56 um plus multiples of 10.8 um and VSS at x = 4.16 um plus
+multiples of 10.8 um. They run from y = 2.151 to 299.979 um. The top's M8
+straps must run east to west across them and connect to every strap they
+cross.
+
+The block's static IR drop was computed with ideal supplies at the points
+where the top's M8 straps are assumed to cross, one VDD strap every 40 um
+from y = 10 um and one VSS strap every 40 um from y = 30 um. ``make feeds``
+writes these points from the final layout and ``make feeds-check`` compares
+them with the committed list. Place your M8 straps at these heights, or add
+more between them. If they must sit elsewhere or further apart, change
+``FEED_ARGS`` in the Makefile, write the points again and run the sign-off
+command's IR check again, because the block's drop changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top's M8 straps (y, um)
+     - Feed points
+     - Static drop
+     - Share of the 2% limit
+   * - VDD
+     - 10, 50, ... 290
+     - 192
+     - 0.76%
+     - 38%
+   * - VSS
+     - 30, 70, ... 270
+     - 168
+     - 0.91% (6.4 mV)
+     - 46%
+
+The drop is that of run signoff_1 at the typical corner (0.70 V), with the
+power of the sustained workload, 86.25 mW, of which 68.02 mW are in the SRAM
+macros (36.8 mW from their Liberty views and 31.2 mW from the specification's
+macro power). The drop of the top's grid down to the feed points adds to the
+block's, so the chip's budget must hold both. If the chip's limit is also 2%
+per rail, the top's grid may drop 1.24% on VDD and 1.09% on VSS at the block.
+The switching activity came from a simulation without cell delays, so glitch
+power is left out. Dynamic drop was not analysed.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at mid-height of the west edge and ``pclk``
+(100 MHz) in the middle of the north edge. The two clocks are asynchronous.
+The block's ``clk`` tree was built for at most 80 ps skew and 350 ps
+insertion delay (block specification, section Power grid and clock tree).
+Insertion delay is the latest arrival at any clock pin of the block, SRAM
+clock pins included, and skew is the spread of arrivals over the same pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the registers, SS and FF
+     - Insertion delay, SS and FF
+     - Skew, SS and FF
+     - Run
+   * - ``clk``
+     - 258.4 ps, 165.1 ps
+     - 296.4 ps, 186.1 ps
+     - 43.7 ps, 24.6 ps
+     - signoff_1
+   * - ``pclk``
+     - 96.0 ps, 56.1 ps
+     - 108.5 ps, 62.1 ps
+     - 10.1 ps, 3.4 ps
+     - signoff_2
+
+Every port budget below counts from the mean arrival. Build the top's tree
+so that the registers that drive and take the block's ports see the clock at
+that mean arrival, which means treating each clock pin of the block as a sink
+whose own insertion delay is the mean arrival at the corner that you balance
+at. Inside the block no port register is further than 13.1 ps (SS) or 8.7 ps
+(FF) from the mean on ``clk``, and 2.9 ps or 2.1 ps on ``pclk`` (the sign-off
+command's clock check, run signoff_2). Sign-off timed the ports with that
+spread included.
+
+Resets
+------
+
+Each reset pin is synchronized by two flops into its own clock and then acts
+synchronously, so you can drive both from any source and release them in any
+order. Hold each pin low for at least 40 ns with both clocks running. Either
+reset may be asserted alone at any time, with the effect given in the
+interface specification, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Takes effect
+     - Clears
+     - Leaves
+     - Ports while in reset
+   * - ``rst_n`` (core)
+     - two to three ``clk`` cycles after the pin changes
+     - every connection (closed, pending timeouts cleared), events in the
+       pipeline, queued fetch requests, payload beats and queued completions
+     - the options words, the per-connection register arrays and the SRAM
+       contents, which ``Open`` initializes
+     - ``ack_ready``, ``rec_ready``, ``pay_ready``, ``fch_valid``,
+       ``frm_valid`` and ``cpl_valid`` low
+   * - ``presetn`` (APB)
+     - two to three ``pclk`` cycles after the pin changes
+     - the APB registers
+     - the core, with every connection and all traffic
+     - ``apb_pready`` low
+
+During a core reset the APB side keeps answering. It sees the core reset two
+to three ``pclk`` cycles late, aborts a command in progress (busy clears,
+aborted sets) and ends every ``CMD`` access with ``apb_pslverr``. After a
+core reset the framer discards ``pay_`` beats until one with ``pay_first``
+set. After an APB reset alone, a command that the core had captured
+completes and one that it had not is lost.
 
 Port timing
 -----------
 
-The external delays are those of the requirements. The ready signals have no
-figure of their own there, and these notes assume that each takes its port's
-delay in the reverse direction. No output of the block depends on an input
-port in the same cycle. Minimum delays are 0 ns for every port, the driver
-is a BUFx4 and the load 5 fF. The last column is what remains inside the
-block at SS with the grade's derates.
+The external delays are the specification's limits for each interface. The
+specification gives the ready signals no figure of their own, so each takes
+its port's delay in the reverse direction, as the constraints do. Minimum
+delays are 0 ns on every port, the driver is a BUFx4_ASAP7_75t_L and the load
+5 fF. No stream output depends on an input port in the same cycle. On APB,
+``apb_prdata`` and ``apb_pslverr`` follow the APB inputs in the same ``pclk``
+cycle, because the APB port has no wait states. The last column is what
+remains inside the block at SS with the grade's derates, from the clock period
+less the 30 ps setup uncertainty, the external delay and the derated register
+setup (15 ps) or clock to output (86 ps) of the block specification, section
+Period budget. Run signoff_1 met every budget in both modes at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -143,114 +369,23 @@ block at SS with the grade's derates.
      - in and out
      - ``pclk``
      - 4 ns
-     - about 5.9 ns
+     - about 5.9 ns to or from a register, about 2.0 ns from an input to
+       ``apb_prdata`` or ``apb_pslverr``
    * - every port in shift mode
      - in and out
      - both, 10 ns
      - 4 ns
      - about 5.9 ns
 
-The ``pay_`` inputs carry the largest external delay, because the DMA engine
-sits across the die. ``pay_ready`` and ``frm_`` leave the least time inside
-the block, so their registers sit at the pins.
-
-Power
------
-
-The block's VDD and VSS pins are its M7 straps. The top's M8 grid must cross
-them and connect to every strap. M8 and M9 are free over the whole block for
-the top's power grid. The block routes signals on M1 to M7 only, and the LEF
-abstract blocks those layers for the top.
-
-The block's VDD and VSS straps on M7 alternate, each rail every 10.8 um. The
-block's static IR drop is at most 2% of the supply on each rail, computed with
-feed points on M7 where an M8 grid of the top would cross the straps. The top's
-M8 straps are taken to run east to west, one VDD strap every 40 um from
-y = 10 um and one VSS strap every 40 um from y = 30 um, which gives 192 VDD
-and 168 VSS feed points (``make feeds`` writes them from the final layout).
-The drop of the top's grid down to those points adds to the block's, so the
-chip's budget must hold both. If the top's M8 straps are further apart than
-40 um, the block's drop rises and must be computed again. On the sustained
-workload at the typical corner the block draws 86.25 mW, of which 68.02 mW
-are in the SRAM macros, and its drop is 0.76% on
-VDD and 0.91% on VSS (run signoff_1).
-
-Hand-off views
---------------
-
-``make handoff`` builds these views under ``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-     - Corners or modes
-   * - GDS
-     - the layout, with the cells and the SRAM macros merged
-     - one
-   * - LEF abstract
-     - outline, signal pins, M7 supply pins, obstructions on M1 to M7
-     - one
-   * - Liberty timing model
-     - port timing with the grade's derates applied, written one corner per
-       session from constraints without driving cells
-     - SS and FF
-   * - netlist
-     - Verilog of the routed block, with the scan chains stitched
-     - one
-   * - SPEF
-     - extracted parasitics, the same at both corners because the kit has
-       one set of extraction rules
-     - slow and fast
-   * - SDC
-     - the constraints that the block was closed with
-     - ``func`` and ``shift``
-
-The timing model is written without driving cells so that its arcs do not
-count the clock pin's driver, and one corner at a time so that the FF model
-carries the fast clock-to-output that top-level hold depends on. The layout
-tool's model writer leaves ``set_timing_derate`` out, so the model is first
-written without the grade. In the same session every port is then timed from
-an ideal clock edge with and without the grade, and each arc of the port is
-shifted by the change in the port's worst setup or hold slack
-(``scripts/derate_model.py``). The shift is exact for the worst path of each
-port and taken as constant across the slew and load table. Register paths
-and port-to-port paths (the APB read data) are measured apart.
-``make handoff-check`` compares the views with the routed layout and with
-each other.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Use
-   * - ``scan_enable``
-     - 1 while you shift. It selects the scan path of every flop and holds
-       every clock gate open.
-   * - ``scan_mode``
-     - 1 for the whole test, in shift and capture. It connects each reset pin
-       straight to the logic behind it, past the synchronizer.
-   * - ``scan_in[0]``, ``scan_out[0]``
-     - the chain on ``pclk``
-   * - ``scan_in[15:1]``, ``scan_out[15:1]``
-     - the 15 chains on ``clk``
-
-Every flop is on one of the 16 chains, and no chain mixes clocks. Shift runs
-at 100 MHz with both clocks at 10 ns. Hold ``rst_n`` and ``presetn`` high
-while you shift. In functional use tie ``scan_enable`` and ``scan_mode`` to
-0. The chains are stitched by location after the first global placement.
-Chain 0 has 115 flops, and chains 1 to 15 have 1,341 flops each except chain
-12, which has 1,340. The RTL drives ``scan_out`` to 0, and only the netlist
-drives the chains.
+``pay_ready`` and ``frm_`` leave the least time inside the block, so their
+registers sit at the pins. The reset pins are asynchronous in functional mode
+and have no budget there.
 
 Software
 --------
 
-The registers are in the interface specification. To open a connection:
+The registers are in the interface specification, section APB registers. To
+open a connection:
 
 #. Read ``CMD`` until busy (bit 0) is 0.
 #. Write ``ISN`` with the initial sequence number.
@@ -277,3 +412,210 @@ starts while the write lands is framed with the old or the new options.
 To close a connection, write ``CMD`` with operation 2. Its unreleased
 completions leave on ``cpl_`` with status 1, and later events, appends and
 payload for it have no effect.
+
+Scan
+----
+
+Every flop is on one of 16 chains, and no chain mixes clocks. Both clocks
+shift at 100 MHz (10 ns), and every port has 4 ns of the shift period outside
+the block. The lengths and polarities below are those of the stitched netlist
+of run signoff_2, which the scan shift check passed on every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against the bit shifted in
+   * - 0
+     - ``pclk``
+     - 115
+     - inverted
+   * - 1 to 11, 13 to 15
+     - ``clk``
+     - 1,341 each
+     - inverted
+   * - 12
+     - ``clk``
+     - 1,340
+     - equal
+
+``scan_enable`` selects the scan path of every flop and holds every clock
+gate open. ``scan_mode`` connects each reset pin straight to the logic behind
+it, past the synchronizer, whose flops are themselves on the chains. Run a
+test in this order:
+
+#. With ``rst_n`` and ``presetn`` high, raise ``scan_mode``, then
+   ``scan_enable``.
+#. Shift with both clocks at 10 ns, holding both reset pins high.
+#. To capture, drop ``scan_enable`` and leave ``scan_mode`` high. Raise
+   ``scan_enable`` again to unload.
+#. To leave the test, drop ``scan_enable``, then ``scan_mode``. Then hold
+   both reset pins low for at least 40 ns with both clocks running, because
+   every flop, the synchronizers included, still holds shifted data.
+
+In functional use tie ``scan_enable`` and ``scan_mode`` to 0. Neither pin is
+timed in either mode, because each mode holds both constant, so change them
+only while both clocks are stopped. The time that they need to settle across
+the block was not measured. The RTL drives ``scan_out`` to 0 and leaves
+``scan_in`` unread, and only the netlist contains the chains.
+
+SRAM macros
+-----------
+
+The block contains 13 single-port macros of four kit types, listed in the
+block specification, section Memories. The layout was closed with the kit's
+views of these macros, and the hand-off GDS holds them as black boxes,
+because the kit has no layout for them. Any macro that takes the place of
+one of them must behave as the design relies on:
+
+- A read enabled at a clock edge puts the word on the output after that
+  edge, so the read latency is one cycle.
+- A write replaces the whole addressed word. The kit's own Verilog models OR
+  the write data into the word, so no simulation uses them, and the
+  project's behavioural models replace the word.
+- The read data stays on the output while the macro is not enabled (``ce``
+  low), until its next read or write. The payload staging buffer reads its
+  head beat ahead into the output of its two 64x256 macros and leaves it there
+  until the framer takes it. It does not use the output after a write, and
+  reads the head beat again instead.
+- The timing fits the budgets that the layout was closed with: a derated
+  clock to read data of 249 ps, a derated setup of 57 ps, and about 50 ps of
+  hold on every input at every corner (block specification, sections Memories
+  and Period budget).
+
+A testbench run with a 64x256 model whose output changes while the macro is
+idle fails (``make staging-hold-case``). Make runs it, and CI does not.
+Simulate the testbench with the behavioural model of any replacement macro
+before you accept it. A macro with other timing, size or pins needs the
+layout done and signed off again.
+
+Timing model
+------------
+
+The Liberty models hold the port timing of the routed block with the grade's
+derates, one model for SS and one for FF. Each is written in a session that
+loads its own corner alone, so that the FF model carries the fast clock to
+output that hold at the top depends on. Both are written from constraints
+without driving cells, so that no arc counts the driver of the clock pin.
+Load one model per corner in your timing sessions.
+
+The model writer grades the checks but not the delays. Each session
+therefore times every port with and without the grade at the four corners of
+each arc's table (smallest and largest transition at the clock or related
+pin, and smallest and largest transition or load at the port). Each delay
+table is then scaled and shifted, and each check table shifted, so that at
+every one of those points a late delay or a check is never less than graded
+timing, and an early delay never more. ``make handoff-check`` compares every
+table of every arc, rise and fall apart, with graded timing at those points,
+and fails on an optimism above 0.5 ps. In run signoff_3 it compared 40,848
+points at each corner and found no optimism. The largest pessimism was
+3.19 ps at SS and 3.23 ps at FF, on setup checks, and at most 0.63 ps on any
+delay. Points inside the tables are not compared. A probe at two inner points
+of the SS tables found at most 0.15 ps of optimism (runs signoff_3, section
+Hand-off views).
+
+The reset inputs ``rst_n`` and ``presetn`` have plain setup and hold arcs to
+``clk`` and ``pclk`` in the models. The block's constraints time them with a
+1 ns maximum delay that ignores the clock latency, which the model writer
+leaves out, so time them at the top as your reset tree's constraints say.
+The minimum and maximum clock tree path groups of the clock pins are not
+graded.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views under ``build/handoff/`` from the final
+layout, and ``make handoff-check`` compares them with the routed layout and
+with each other. ``make handoff-check-case`` gives the check a fast model
+with slow delays, which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+     - Built by
+     - Checked by
+     - Last built and checked
+   * - GDS
+     - ``rangiora_rtx.gds``
+     - the routed layout with the kit's cells merged and the SRAM macros as
+       black boxes
+     - ``make handoff``
+     - ``make handoff-check``, top cell and extent against the die
+     - signoff_3
+   * - LEF abstract
+     - ``rangiora_rtx.lef``
+     - outline, signal pins, M7 supply pins, obstructions on M1 to M7
+     - ``make handoff``
+     - ``make handoff-check``, size and pins against the layout, supply
+       pins on M7
+     - signoff_3
+   * - Liberty timing model
+     - ``rangiora_rtx_slow.lib``, ``rangiora_rtx_fast.lib``
+     - graded port timing at SS and FF, as in the section Timing model
+     - ``make handoff``
+     - ``make handoff-check``, pins against the layout, every arc against
+       graded timing, the fast model faster than the slow one
+     - signoff_3
+   * - Netlist
+     - ``rangiora_rtx.v``
+     - Verilog of the routed block with the scan chains stitched
+     - ``make handoff``
+     - ``make handoff-check``, ports against the layout
+     - signoff_3
+   * - SPEF
+     - ``rangiora_rtx_slow.spef``, ``rangiora_rtx_fast.spef``
+     - extracted parasitics, the same at both corners because the kit has
+       one set of extraction rules
+     - ``make handoff``
+     - ``make handoff-check``, design name and net count
+     - signoff_3
+   * - SDC
+     - ``rangiora_rtx_func.sdc``, ``rangiora_rtx_shift.sdc``
+     - the constraints that the block was closed with, one file per mode
+     - ``make handoff``
+     - ``make handoff-check``, both clocks defined
+     - signoff_3
+
+No model of the block's power grid or current is delivered for the top's IR
+analysis. Take the block's share from the section Power.
+
+Weaknesses and open items
+-------------------------
+
+- Release requests carry no generation. A request from an event still in
+  flight when its connection closes finds the flushed ring empty, and it
+  could reach the ring of a reopened connection only by outlasting the whole
+  ``Close`` and ``Open`` sequence. The design relies on that sequence taking
+  longer than the four cycles from an event's acceptance to U2, and a
+  testbench assertion checks it in every run.
+- ACK events carry no generation either. The receive pipeline must offer no
+  event of a connection's earlier ``Open`` after the connection is opened
+  again (interface specification, section Sequence numbers).
+- A timeout that meets an ACK covering every record fetches the newest FPDU
+  again. The receiver discards the copy.
+- The payload staging buffer relies on the SRAM macros holding their read
+  data while idle, as the section SRAM macros states.
+- DRC ran on 168 of the die's 837 windows in each draw, four draws in run
+  signoff_1 (seeds 1 to 4, all clean) and one in signoff_2. How far the draws
+  overlap was not measured, because the report gives the number of windows
+  and not which ones, so some windows may not have been checked. The
+  80,394 markers in rules that stock blocks break too were not judged.
+- The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins, extracted no device and took the SRAM macros as their LEF pins.
+- The kit has no antenna rules, so the sign-off command's antenna check did
+  not apply.
+- SRAM power and timing are estimates. The macros' Liberty views are typical
+  only (0.7 V, 25 C) and derated for the other corners, and their power is
+  the Liberty figures plus the specification's macro power.
+- At the corners of each arc's table the timing model is never faster than
+  graded timing, and slower by at most 3.19 ps at SS and 3.23 ps at FF (run
+  signoff_3). Inside the tables only two points at SS were probed.
+- The RTL check proved all but 249 of 62,895 compare points, which rest on
+  20,000 random cycles (CRC state bits in the framer, run signoff_1).
+- No test patterns or fault coverage come with the block. Only the shift
+  through every chain was simulated.
