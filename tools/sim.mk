@@ -83,20 +83,26 @@ xcheck-case: $(SIM_DIR)/rtx_xcheck_tb.f
 	if [ "$$last" = "BENCH PASS" ]; then echo "xcheck-case: the check passed a register without reset" >&2; exit 1; fi; \
 	echo "xcheck-case: the check failed the register without reset, as it should"
 
+# Run a planted bench case in Poppy and expect the bench to fail with a given message
+# $(1) target, $(2) case folder, $(3) file list, $(4) plusargs, $(5) expected failure, $(6) what was planted
+define bench_case
+@echo "$(1): $(4) with $(6) in Poppy, log in $(2)"
+@poppy sim -f $(3) --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
+  $(4) +period_ns=$(SIM_PERIOD) > $(2)/bench.log 2>&1 < /dev/null; \
+log=$(2)/bench.log; \
+grep -m 3 "BENCH FAIL\|first differing byte" $$log; \
+if grep -q "^BENCH FAIL: cycle [0-9]*: $(5)" $$log; then \
+  echo "$(1): the bench failed $(6), as it should"; \
+elif grep -q "^BENCH PASS" $$log; then echo "$(1): the bench passed $(6)" >&2; exit 1; \
+else echo "$(1): the run ended without the expected failure, see $$log" >&2; exit 1; fi
+endef
+
 # See the reopen check fail when an ACK of the earlier Open releases the new Open's first completion
 REOPEN_CASE_DIR := $(SIM_DIR)/reopen_case
 
 reopen-case: $(SIM_DIR)/rtx_tb.f
 	@rm -rf $(REOPEN_CASE_DIR) && mkdir -p $(REOPEN_CASE_DIR)
-	@echo "reopen-case: test=review with the planted stale release in Poppy, log in $(REOPEN_CASE_DIR)"
-	@poppy sim -f $< --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
-	  +test=review +plant=stale_release +period_ns=$(SIM_PERIOD) > $(REOPEN_CASE_DIR)/review.log 2>&1 < /dev/null; \
-	log=$(REOPEN_CASE_DIR)/review.log; \
-	grep -m 3 "BENCH FAIL" $$log; \
-	if grep -q "^BENCH FAIL: cycle [0-9]*: completion conn [0-9]* cookie [0-9a-f]* of Open [0-9]* released by a request of Open" $$log; then \
-	  echo "reopen-case: the check failed the stale release, as it should"; \
-	elif grep -q "^BENCH PASS" $$log; then echo "reopen-case: the check passed a stale release" >&2; exit 1; \
-	else echo "reopen-case: the run ended without the check's message, see $$log" >&2; exit 1; fi
+	$(call bench_case,reopen-case,$(REOPEN_CASE_DIR),$<,+test=review +plant=stale_release,completion conn [0-9]* cookie [0-9a-f]* of Open [0-9]* released by a request of Open,the planted stale release)
 
 # See a payload run fail when the staging SRAM loses its read data while idle
 STAGING_CASE_DIR := $(SIM_DIR)/staging_case
@@ -106,12 +112,4 @@ staging-hold-case: $(SIM_DIR)/rtx_tb.f
 	@rm -rf $(STAGING_CASE_DIR) && mkdir -p $(STAGING_CASE_DIR)
 	@sed 's|^rtl/rtx_sram_64x256.v$$|$(STAGING_CASE_MODEL)|' $< > $(STAGING_CASE_DIR)/rtx_tb.f
 	@grep -q '^$(STAGING_CASE_MODEL)$$' $(STAGING_CASE_DIR)/rtx_tb.f || { echo "staging-hold-case: the planted model is not in the file list" >&2; exit 1; }
-	@echo "staging-hold-case: test=framer with $(STAGING_CASE_MODEL) in Poppy, log in $(STAGING_CASE_DIR)"
-	@poppy sim -f $(STAGING_CASE_DIR)/rtx_tb.f --top rtx_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
-	  +test=framer +period_ns=$(SIM_PERIOD) > $(STAGING_CASE_DIR)/framer.log 2>&1 < /dev/null; \
-	log=$(STAGING_CASE_DIR)/framer.log; \
-	grep -m 3 "BENCH FAIL\|first differing byte" $$log; \
-	if grep -q "^BENCH FAIL: cycle [0-9]*: framed beat differs from the model" $$log; then \
-	  echo "staging-hold-case: the bench failed with a data mismatch, as it should"; \
-	elif grep -q "^BENCH PASS" $$log; then echo "staging-hold-case: the bench passed the planted model" >&2; exit 1; \
-	else echo "staging-hold-case: the run ended without a data mismatch, see $$log" >&2; exit 1; fi
+	$(call bench_case,staging-hold-case,$(STAGING_CASE_DIR),$(STAGING_CASE_DIR)/rtx_tb.f,+test=framer,framed beat differs from the model,the staging SRAM that loses its read data)
