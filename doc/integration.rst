@@ -600,11 +600,12 @@ Weaknesses and open items
   again. The receiver discards the copy.
 - The payload staging buffer relies on the SRAM macros holding their read
   data while idle, as the section SRAM macros states.
-- DRC ran on 168 of the die's 837 windows in each draw, four draws in run
-  signoff_1 (seeds 1 to 4, all clean) and one in signoff_2. How far the draws
-  overlap was not measured, because the report gives the number of windows
-  and not which ones, so some windows may not have been checked. The
-  80,394 markers in rules that stock blocks break too were not judged.
+- DRC ran on 168 of the die's 837 windows in each draw: seeds 1 to 4 on the
+  layout of run signoff_1, and seeds 1, 5 and 6 on the same layout in run
+  signoff_3, all clean. The report gives the number of windows and not which
+  ones, so how far the draws overlap is not known, and some windows may not
+  have been checked. The 80,394 markers in rules that stock blocks break too
+  were not judged.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins, extracted no device and took the SRAM macros as their LEF pins.
 - The kit has no antenna rules, so the sign-off command's antenna check did

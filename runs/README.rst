@@ -79,3 +79,27 @@ and later runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows)
      - 45,991
+   * - `signoff_3 <signoff_3.rst>`_
+     - routed, GDS, whole sign-off (PASS) with the lock and the die area
+       goal judged, figures equal to signoff_1
+     - +31.7
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, and seeds 5 and 6)
+     - 45,991
+   * - `release_1_0 <release_1_0.rst>`_
+     - signoff_3 and the release run on its build (PASS), release 1.0
+     - +31.7
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows)
+     - 45,991
+
+Records of runs that did not build a layout:
+
+- `mutants_1 <mutants_1.rst>`_: the surviving mutant of the whole sign-off
+  runs and why it is equivalent.
+- `seed_probe <seed_probe.rst>`_: testbench runs with seeds outside the
+  sign-off list, and why two of them fail.
