@@ -9,13 +9,14 @@ routed block of the RTL frozen at commit e69a46d, closed flat on ASAP7 at
 1.0 GHz to the long-life grade, with 13 SRAM macros and 72,345 standard-cell
 instances after synthesis.
 
-The release was signed off by run release_1_0 (``runs/release_1_0.rst``,
-recorded as signoff_3). ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean
-checkout of the release commit, placed beside the project's own folder so
-that the sign-off command compared the locked limits, and then ``signoff run
-signoff/rangiora_rtx.toml --release`` ran on the same build. Both gave SIGNOFF
-PASS with 29 checks passed, the lock, the die area goal and (in the release
-run) the recorded figures judged, and nothing pending.
+The release was signed off by run release_1_0 (``runs/release_1_0.rst``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the
+release commit, placed so that the sign-off command found the locked limits
+(run signoff_3), and then ``signoff run signoff/rangiora_rtx.toml --release``
+ran on the same build. Both gave SIGNOFF PASS. The first passed 28 checks
+with the lock and the die area goal judged and wrote the recorded figures,
+equal to the committed ones. The release run passed 29 checks, the recorded
+figures compared among them, and found nothing open.
 
 Worst slack of run release_1_0, with the grade, in ps:
 
