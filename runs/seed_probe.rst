@@ -3,7 +3,7 @@ Testbench runs with other seeds
 
 The sign-off command runs test=random with seeds 1 and 2 and test=sameconn
 with its default seed. The same runs were made with other seeds in the
-simulator (Poppy), each under a five-minute time limit, on the testbench of
+simulator, each under a five-minute time limit, on the testbench of
 commit c6a4433. Each took 3 to 5 s.
 
 .. list-table::
