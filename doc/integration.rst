@@ -528,8 +528,10 @@ Hand-off views
 
 ``make handoff`` writes these views under ``build/handoff/`` from the final
 layout, and ``make handoff-check`` compares them with the routed layout and
-with each other. ``make handoff-check-case`` gives the check a fast model
-with slow delays, which it must fail.
+with each other. ``make handoff-check-case`` gives the check four planted
+views that it must fail: a fast model with slow delays, a slow model graded
+2 ps short, a fast SPEF cut short and an abstract with shapes on M8. Both
+run in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +553,9 @@ with slow delays, which it must fail.
      - ``rangiora_rtx.lef``
      - outline, signal pins, M7 supply pins, obstructions on M1 to M7
      - ``make handoff``
-     - ``make handoff-check``, size and pins against the layout, supply
-       pins on M7
+     - ``make handoff-check``, size and pins against the layout, no shape
+       above M7, obstructions on every layer that the layout uses, supply
+       pins on the M7 straps
      - signoff_3
    * - Liberty timing model
      - ``rangiora_rtx_slow.lib``, ``rangiora_rtx_fast.lib``
@@ -570,9 +573,10 @@ with slow delays, which it must fail.
    * - SPEF
      - ``rangiora_rtx_slow.spef``, ``rangiora_rtx_fast.spef``
      - extracted parasitics, the same at both corners because the kit has
-       one set of extraction rules
+       one set of extraction rules, with the corner named in the header
      - ``make handoff``
-     - ``make handoff-check``, design name and net count
+     - ``make handoff-check``, design name, corner, units, and every net of
+       the layout with its end
      - signoff_3
    * - SDC
      - ``rangiora_rtx_func.sdc``, ``rangiora_rtx_shift.sdc``
