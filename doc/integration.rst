@@ -605,7 +605,7 @@ Weaknesses and open items
 - The payload staging buffer relies on the SRAM macros holding their read
   data while idle, as the section SRAM macros states.
 - DRC ran on 168 of the die's 837 windows in each draw: seeds 1 to 4 on the
-  layout of run signoff_1, and seeds 1, 5 and 6 on the same layout in run
+  layout of run signoff_1, and seeds 1 and 5 to 8 on the same layout in run
   signoff_3, all clean. The report gives the number of windows and not which
   ones, so how far the draws overlap is not known, and some windows may not
   have been checked. The 80,394 markers in rules that stock blocks break too

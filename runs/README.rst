@@ -86,7 +86,7 @@ and later runs compare their figures with it.
      - 0.0
      - +9.2 (func, FF)
      - 0
-     - 0 (DRC deck on 168 of 837 windows, and seeds 5 and 6)
+     - 0 (DRC deck on 168 of 837 windows, and seeds 5 to 8)
      - 45,991
    * - `release_1_0 <release_1_0.rst>`_
      - signoff_3 and the release run on its build (PASS), release 1.0

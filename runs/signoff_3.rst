@@ -214,11 +214,18 @@ Against signoff_1
 More DRC draws
 --------------
 
-While this run and the release run went on, the DRC check ran alone
-(``signoff run --only drc``) with seeds 5 and 6 on the same layout, 168
-windows each, and passed both times. The report gives how many windows a
-draw checked but not which ones, so the union of the draws so far (seeds 1
-to 6) is not known as a share of the die's 837 windows.
+While this run and the release run went on, and after them, the DRC check
+ran alone (``signoff run --only drc``) with seeds 5, 6, 7 and 8 on the same
+layout, 168 windows each, and passed every time::
+
+    seed 5  PASS  drc  3 of 3 items passed   79883 stock markers, not judged
+    seed 6  PASS  drc  3 of 3 items passed   79665 stock markers, not judged
+    seed 7  PASS  drc  3 of 3 items passed   82137 stock markers, not judged
+    seed 8  PASS  drc  3 of 3 items passed   81534 stock markers, not judged
+
+The report gives how many windows a draw checked but not which ones, so the
+union of the draws so far (seeds 1 to 8) is not known as a share of the
+die's 837 windows.
 
 What this run did not show: DRC is sampled, LVS traces metal to cell pins
 only, the RTL check rests 249 compare points on random cycles, and the SRAM
