@@ -1,9 +1,11 @@
 # Simulation with Poppy, and with Verilator as the sign-off command builds the bench
 
+# SIM_ROOT names a patched copy of the sources, with a slash at its end
+SIM_ROOT ?=
 SIM_DIR := $(BUILD)/sim
-SIM_SOURCES := $(wildcard rtl/*.v) $(wildcard model/sram/*.v) $(wildcard model/cells/*.v) model/rtx_model.sv
-SIM_HEADERS := $(wildcard rtl/*.vh) $(wildcard tb/*.svh)
-SIM_BENCH := $(filter-out tb/rtx_xcheck_tb.sv,$(wildcard tb/*.sv))
+SIM_SOURCES := $(wildcard $(SIM_ROOT)rtl/*.v) $(wildcard $(SIM_ROOT)model/sram/*.v) $(wildcard $(SIM_ROOT)model/cells/*.v) $(SIM_ROOT)model/rtx_model.sv
+SIM_HEADERS := $(wildcard $(SIM_ROOT)rtl/*.vh) $(wildcard $(SIM_ROOT)tb/*.svh)
+SIM_BENCH := $(filter-out $(SIM_ROOT)tb/rtx_xcheck_tb.sv,$(wildcard $(SIM_ROOT)tb/*.sv))
 SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIM_THREADS := 4
 
@@ -34,12 +36,12 @@ endef
 
 $(SIM_DIR)/rtx_tb.f: $(SIM_SOURCES) $(SIM_BENCH) $(SIM_HEADERS) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' +incdir+rtl +incdir+tb +incdir+model $(SIM_SOURCES) $(SIM_BENCH) > $@.new
+	@printf '%s\n' +incdir+$(SIM_ROOT)rtl +incdir+$(SIM_ROOT)tb +incdir+$(SIM_ROOT)model $(SIM_SOURCES) $(SIM_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SIM_DIR)/rtx_xcheck_tb.f: $(SIM_SOURCES) tb/rtx_xcheck_tb.sv FORCE
+$(SIM_DIR)/rtx_xcheck_tb.f: $(SIM_SOURCES) $(SIM_ROOT)tb/rtx_xcheck_tb.sv FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' +incdir+rtl $(filter-out model/rtx_model.sv,$(SIM_SOURCES)) tb/rtx_xcheck_tb.sv > $@.new
+	@printf '%s\n' +incdir+$(SIM_ROOT)rtl $(filter-out $(SIM_ROOT)model/rtx_model.sv,$(SIM_SOURCES)) $(SIM_ROOT)tb/rtx_xcheck_tb.sv > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # All runs in the simulator, four-state
@@ -72,9 +74,9 @@ XCHECK_CASE_DIR := $(SIM_DIR)/xcheck_case
 
 xcheck-case: $(SIM_DIR)/rtx_xcheck_tb.f
 	@rm -rf $(XCHECK_CASE_DIR) && mkdir -p $(XCHECK_CASE_DIR)
-	@sed "s/fch_valid <= 1'b0;/fch_valid <= fch_valid;/" rtl/rtx_fetch_queue.v > $(XCHECK_CASE_DIR)/rtx_fetch_queue.v
+	@sed "s/fch_valid <= 1'b0;/fch_valid <= fch_valid;/" $(SIM_ROOT)rtl/rtx_fetch_queue.v > $(XCHECK_CASE_DIR)/rtx_fetch_queue.v
 	@grep -q 'fch_valid <= fch_valid;' $(XCHECK_CASE_DIR)/rtx_fetch_queue.v || { echo "xcheck-case: the fault was not planted" >&2; exit 1; }
-	@sed 's|^rtl/rtx_fetch_queue.v$$|$(XCHECK_CASE_DIR)/rtx_fetch_queue.v|' $< > $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f
+	@sed 's|^$(SIM_ROOT)rtl/rtx_fetch_queue.v$$|$(XCHECK_CASE_DIR)/rtx_fetch_queue.v|' $< > $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f
 	@grep -q '^$(XCHECK_CASE_DIR)/rtx_fetch_queue.v$$' $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f || { echo "xcheck-case: the copy is not in the file list" >&2; exit 1; }
 	@poppy sim -f $(XCHECK_CASE_DIR)/rtx_xcheck_tb.f --top rtx_xcheck_tb --timescale 1ns/1ps --threads 1 \
 	  +period_ns=$(SIM_PERIOD) > $(XCHECK_CASE_DIR)/xcheck.log 2>&1 < /dev/null; \
@@ -110,6 +112,6 @@ STAGING_CASE_MODEL := tests/cases/sram_64x256_unheld.v
 
 staging-hold-case: $(SIM_DIR)/rtx_tb.f
 	@rm -rf $(STAGING_CASE_DIR) && mkdir -p $(STAGING_CASE_DIR)
-	@sed 's|^rtl/rtx_sram_64x256.v$$|$(STAGING_CASE_MODEL)|' $< > $(STAGING_CASE_DIR)/rtx_tb.f
+	@sed 's|^$(SIM_ROOT)rtl/rtx_sram_64x256.v$$|$(STAGING_CASE_MODEL)|' $< > $(STAGING_CASE_DIR)/rtx_tb.f
 	@grep -q '^$(STAGING_CASE_MODEL)$$' $(STAGING_CASE_DIR)/rtx_tb.f || { echo "staging-hold-case: the planted model is not in the file list" >&2; exit 1; }
 	$(call bench_case,staging-hold-case,$(STAGING_CASE_DIR),$(STAGING_CASE_DIR)/rtx_tb.f,+test=framer,framed beat differs from the model,the staging SRAM that loses its read data)

@@ -1,0 +1,39 @@
+# ECO 1 with laypnr, on the routed 1.0 layout
+
+ECO1_PNR := $(ECO1)/pnr
+ECO1_PNR_ENV = LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(ECO1_PNR) LAYOUT_HOOKS=tools/pnr_hooks.tcl ECO_START_DIR=$(PNR_DIR)
+
+# Start from the routed 1.0 layout, under a name of the ECO's own folder
+$(ECO1_PNR)/eco1_start.odb: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@ln -sfn $(shell realpath --relative-to=$(ECO1_PNR) $<) $@
+
+# Run one ECO stage script on the checkpoint before it
+# $(1) checkpoint, $(2) script, $(3) checkpoint before, $(4) other inputs
+define eco1_stage
+$(ECO1_PNR)/$(1).odb: $(2) $(ECO1_PNR)/$(3).odb $(4) $(PNR_BACK_COMMON)
+	@echo "eco1: $(1) from $(2), log in $(ECO1_PNR)/$(1).log"
+	@start=$$$$(date +%s); \
+	  $(ECO1_PNR_ENV) $(PNR) -exit $(2) > $(ECO1_PNR)/$(1).log 2>&1 || { tail -30 $(ECO1_PNR)/$(1).log; exit 1; }; \
+	  echo "eco1: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO1_PNR)/$(1).time
+endef
+
+$(eval $(call eco1_stage,eco1_1_edit,flow/eco1_edit.tcl,eco1_start,$(PNR_DIR)/scan_chains.txt))
+$(eval $(call eco1_stage,5_3_eco,flow/eco1_repair.tcl,eco1_1_edit,))
+
+# Finish the ECO's layout and write its views with the 1.0 steps, in the ECO's folder
+# The routed ECO takes the place of 1.0's timing ECO there, so make is told
+# not to rebuild it from stages that the ECO's folder does not hold.
+ECO1_LAYOUT_MAKE = $(ECO1_MAKE) -o $(ECO1_PNR)/5_3_eco.odb
+
+eco1-layout: $(ECO1_PNR)/5_3_eco.odb eco1-synth
+	@$(ECO1_LAYOUT_MAKE) final handoff
+
+eco1-checks: eco1-layout
+	@$(ECO1_LAYOUT_MAKE) layout-checks feeds-check xcheck
+
+eco1-cases: eco1-layout
+	@$(ECO1_LAYOUT_MAKE) layout-cases xcheck-case
+
+eco1-equivalence: eco1-layout
+	@$(ECO1_LAYOUT_MAKE) equivalence EQ_NETLIST=$(ECO1_PNR)/6_final.v
