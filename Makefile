@@ -15,6 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
+.PHONY: eco1-sources eco1-synth eco1-layout eco1-checks eco1-cases eco1-equivalence signoff-1.0 signoff-eco1-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -40,12 +41,24 @@ grade-check: $(BUILD)/grade/grade.sdc
 grade: $(BUILD)/grade/grade.sdc
 	cp $< constraints/grade.sdc
 
+# ECO 1: ACK events carry the connection's generation
+# The 1.0 sources stay as they are, so that make still builds the 1.0 layout.
+# The ECO's RTL, model and testbench are a copy of them with eco/eco1.patch
+# applied, and design.json's copy names the patched files.
+ECO1 := $(BUILD)/eco1
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_INPUTS := design.json eco/eco1.patch $(sort $(wildcard rtl/* model/*.sv model/*/*.v tb/*))
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) SIM_ROOT=$(ECO1)/ RTL_INCLUDE=$(ECO1)/rtl \
+  RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))"
+
 # Tool steps
-# The equivalence include comes last, since the layout's include may name a
-# later netlist for it to prove.
+# The equivalence include comes after the layout's, which may name a later
+# netlist for it to prove, and the ECO's include after both, whose stages it
+# reads.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/equivalence.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk,$(wildcard tools/*.mk))
 include tools/equivalence.mk
+include tools/eco1.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -96,6 +109,25 @@ feeds: $(BUILD)/feeds/$(TOP).feeds.toml
 
 signoff: final handoff layout-checks layout-cases xcheck xcheck-case reopen-case staging-hold-case feeds-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+# Copy and patch again only when an input's content changes
+$(ECO1)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs changed"; fi
+
+$(ECO1)/design.json: $(ECO1)/inputs.sha256
+	@rm -rf $(ECO1)/rtl $(ECO1)/model $(ECO1)/tb
+	@cp -r rtl model tb $(ECO1)/
+	@patch -s -p1 -d $(ECO1) < eco/eco1.patch
+	@jq --arg dir $(ECO1)/ '.files |= map($$dir + .) | .inc |= map($$dir + .) | .model = $$dir + .model | .bench.files |= map($$dir + .) | .bench.inc |= map($$dir + .)' \
+	  design.json > $@
+	@echo "eco1: patched sources in $(ECO1)"
+
+eco1-sources: $(ECO1)/design.json
+
+eco1-synth: $(ECO1)/design.json
+	@$(ECO1_MAKE) $(ECO1)/synth/$(TOP).v
 
 # Continuous integration
 ci: grade-check xcheck xcheck-case signoff-lock place pnr-check-case equivalence signoff-early
