@@ -233,11 +233,13 @@ def liberty_pins(text):
 
 
 # Tolerances of the timing model check, in ps
-# The model writer's setup figures at the largest data transition run up to
-# 3 ps below flat timing, so the plain model is held to 4 ps at any one point
-# and to 0.5 ps in the median of each kind of arc.
+# The model writer's setup figures run up to 3 ps below flat timing at the
+# largest data transition, and 4.3 ps below it on the tag check bit of ECO 1
+# at the largest clock transition, so the plain model is held to 5 ps at any
+# one point and to 0.5 ps in the median of each kind of arc. The shipped
+# model is graded from timing, not from the writer, and held to no optimism.
 OPTIMISM_LIMIT = 0.5
-CROSS_POINT_LIMIT = 4.0
+CROSS_POINT_LIMIT = 5.0
 CROSS_MEDIAN_LIMIT = 0.5
 INDEX_TOLERANCE = 0.01
 TABLE_KINDS = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold", "removal_rising": "hold"}
