@@ -33,7 +33,16 @@ eco1-checks: eco1-layout
 	@$(ECO1_LAYOUT_MAKE) layout-checks feeds-check xcheck
 
 eco1-cases: eco1-layout
-	@$(ECO1_LAYOUT_MAKE) layout-cases xcheck-case
+	@$(ECO1_LAYOUT_MAKE) layout-cases xcheck-case reopen-case staging-hold-case
 
 eco1-equivalence: eco1-layout
 	@$(ECO1_LAYOUT_MAKE) equivalence EQ_NETLIST=$(ECO1_PNR)/6_final.v
+
+# Draw the ECO's layout with the added cells marked, with the open tool
+eco1-picture: eco1-layout flow/eco1_picture.tcl
+	@echo "eco1: picture, log in $(ECO1_PNR)/eco1_picture.log"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(ECO1_PNR) LAYOUT_PICTURE_HEIGHT=500 \
+	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/eco1_picture.tcl > $(ECO1_PNR)/eco1_picture.log 2>&1 || { tail -30 $(ECO1_PNR)/eco1_picture.log; exit 1; }
+	@grep "Marked" $(ECO1_PNR)/eco1_picture.log
+
+.PHONY: eco1-layout eco1-checks eco1-cases eco1-equivalence eco1-picture
