@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco1-sources eco1-synth eco1-layout eco1-checks eco1-cases eco1-equivalence signoff-1.0 signoff-eco1-lock
+.PHONY: eco1-sources eco1-synth signoff-1.0 signoff-eco1-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -107,9 +107,6 @@ feeds-check: $(BUILD)/feeds/$(TOP).feeds.toml
 feeds: $(BUILD)/feeds/$(TOP).feeds.toml
 	cp $< $(FEEDS)
 
-signoff: final handoff layout-checks layout-cases xcheck xcheck-case reopen-case staging-hold-case feeds-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
-
 # Copy and patch again only when an input's content changes
 $(ECO1)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -129,5 +126,17 @@ eco1-sources: $(ECO1)/design.json
 eco1-synth: $(ECO1)/design.json
 	@$(ECO1_MAKE) $(ECO1)/synth/$(TOP).v
 
+# Sign-off of release 1.0 on its own layout, and its own checks
+signoff-1.0: final handoff layout-checks layout-cases xcheck xcheck-case reopen-case staging-hold-case feeds-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1.0
+
+# Sign-off of ECO 1, built on the 1.0 layout, and the own checks on the ECO's layout
+signoff: eco1-layout eco1-checks eco1-cases eco1-equivalence
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+# The ECO's lock, design and bench checks, on the patched copy of the sources
+signoff-eco1-lock: eco1-sources
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco1_lock
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock place pnr-check-case equivalence signoff-early

@@ -383,4 +383,11 @@ report_tns -min
 report_checks -path_delay max -through [get_nets eco1_keep_event] -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# List the cells that the ECO added, for the repair stage and the picture
+set channel [open $result_dir/eco1_1_edit_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]] && ![regexp {^(FILL|DECAP|TAP)} [[$inst getMaster] getName]]} { puts $channel [$inst getName] }
+}
+close $channel
+
 write_db $result_dir/eco1_1_edit.odb

@@ -149,6 +149,24 @@ start = "build/final/rangiora_rtx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds the generation tag to the routed 1.0 layout, in free sites, with incremental routing"
 
+# Goals of the ECO's own size
+# The change is 83 cells: 33 tag registers, 23 inverters between their
+# stages, 10 XOR gates, two OR5, one OAI21 and three AND2 gates of the
+# compare and gating, and 11 port buffers. The trial round added 78 more in
+# repair (43 slew buffers on the tag nets and 35 hold buffers at the tag
+# ports and the scan splice), so cells added are held to the change and that
+# allowance with a quarter in hand. No start cell may change its size.
+[[goal]]
+figure = "cells_added"
+max = 181
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 # Static IR drop is fed on M7 where the top's M8 straps cross, in the included feed points
 [power]
 mode = "func"

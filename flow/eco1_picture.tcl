@@ -1,0 +1,30 @@
+# Layout picture of ECO 1, with the cells that the ECO added marked
+
+source flow/settings.tcl
+
+# Read the layout
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $result_dir/6_final.def
+
+# Show the cells and macros without wires, and the added cells highlighted
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+set channel [open $result_dir/5_3_eco_cells.txt]
+set added [split [string trim [read $channel]] \n]
+close $channel
+foreach name $added {
+  select -type Inst -name [string map {[ \\[ ] \\] * \\* ? \\?} $name] -highlight 0
+}
+puts "Marked [llength $added] added cells"
+
+# Save the whole die
+set height 1000
+if {[info exists ::env(LAYOUT_PICTURE_HEIGHT)]} { set height $::env(LAYOUT_PICTURE_HEIGHT) }
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area -resolution [expr {[lindex $area 3] / double($height)}] $result_dir/eco1.png
