@@ -103,3 +103,6 @@ Records of runs that did not build a layout:
   runs and why it is equivalent.
 - `seed_probe <seed_probe.rst>`_: testbench runs with seeds outside the
   sign-off list, and why two of them fail.
+- `seeds_1 <seeds_1.rst>`_: the two testbench defects that run seed_probe
+  found, fixed, and test=random and test=sameconn with seeds 1 to 200 each,
+  all passing.
