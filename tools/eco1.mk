@@ -9,10 +9,13 @@ $(ECO1_PNR)/eco1_start.odb: $(PNR_DIR)/6_final.odb
 	@ln -sfn $(shell realpath --relative-to=$(ECO1_PNR) $<) $@
 
 # Run one ECO stage script on the checkpoint before it
+# The finished layout is removed, since the second make below is told that
+# the routed ECO is up to date and would not finish it again otherwise.
 # $(1) checkpoint, $(2) script, $(3) checkpoint before, $(4) other inputs
 define eco1_stage
 $(ECO1_PNR)/$(1).odb: $(2) $(ECO1_PNR)/$(3).odb $(4) $(PNR_BACK_COMMON)
 	@echo "eco1: $(1) from $(2), log in $(ECO1_PNR)/$(1).log"
+	@rm -f $(ECO1_PNR)/6_final.odb
 	@start=$$$$(date +%s); \
 	  $(ECO1_PNR_ENV) $(PNR) -exit $(2) > $(ECO1_PNR)/$(1).log 2>&1 || { tail -30 $(ECO1_PNR)/$(1).log; exit 1; }; \
 	  echo "eco1: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO1_PNR)/$(1).time
