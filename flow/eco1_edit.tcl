@@ -151,7 +151,7 @@ set rel_req_valid [find_inst {u_pipe.u_scoreboard.rel_req_valid$_DFF_P_}]
 set gen_word_lsb [expr {32 + 3 * 40 + 3 + 3}]
 set word_gen {}
 for {set bit 0} {$bit < 10} {incr bit} {
-  lappend word_gen [find_inst "u_pipe.u_scoreboard.c3_word\[[expr {$gen_word_lsb + $bit}]\]\$_DFF_P_"]
+  lappend word_gen [find_inst [format {u_pipe.u_scoreboard.c3_word\[%d\]$_DFF_P_} [expr {$gen_word_lsb + $bit}]]]
 }
 set compare_point [mean_of [concat [lmap inst $word_gen { center_of $inst }] [list [center_of $c4_valid]]]]
 
@@ -178,7 +178,7 @@ proc add_tag_flop {name point data leaves} {
   [$inst findITerm D] connect $data
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [nearest_scan_enable $place]
-  set output [add_net [string map {$_DFF_P_ {}} $name]_n]
+  set output [add_net eco1_[string map {u_pipe. {} $_DFF_P_ {} $_SDFF_PP0_ {} \\[ _ \\] {}} $name]_n]
   [$inst findITerm QN] connect $output
   lappend tag_flops $inst
   return $output
@@ -194,9 +194,12 @@ proc add_inverter {name point input} {
   return $output
 }
 
-# Register names as synthesis gives them
+# Register names as synthesis gives them, with the brackets escaped as in the rest of the layout
 # Synthesis reads the first check bit's AND as a synchronous clear.
 set check_names [list {u_pipe.c1_tag_check$_SDFF_PP0_} {u_pipe.c2_tag_check$_DFF_P_} {u_pipe.c3_tag_check$_DFF_P_}]
+proc register_name {stage bit} {
+  format {u_pipe.c%d_tag_gen\[%d\]$_DFF_P_} $stage $bit
+}
 
 # Stage 1: the tag of an event taken at the port, on the event register's gated clock
 # The check bit is the take itself and bit 10, so an Open inject or a replay carries it clear.
@@ -209,7 +212,7 @@ set c1_check_n [add_tag_flop [lindex $check_names 0] $c1_point $check_data $clk_
 set c1_gen_n {}
 for {set bit 0} {$bit < 10} {incr bit} {
   set port_net [[$block findBTerm ack_reserved\[$bit\]] getNet]
-  lappend c1_gen_n [add_tag_flop "u_pipe.c1_tag_gen\[$bit\]\$_DFF_P_" $c1_point $port_net $c1_leaves]
+  lappend c1_gen_n [add_tag_flop [register_name 1 $bit] $c1_point $port_net $c1_leaves]
 }
 
 # Stage 2 and 3: carried on clk, each register's output inverted into the next
@@ -218,9 +221,9 @@ set c2_check_n [add_tag_flop [lindex $check_names 1] $c2_point [add_inverter eco
 set c3_check_n [add_tag_flop [lindex $check_names 2] $c3_point [add_inverter eco1_tag_check_inv2 $c2_point $c2_check_n] $clk_leaves]
 set c3_gen_n {}
 for {set bit 0} {$bit < 10} {incr bit} {
-  set c2_n [add_tag_flop "u_pipe.c2_tag_gen\[$bit\]\$_DFF_P_" $c2_point [add_inverter eco1_tag_gen_inv1_$bit $c2_point [lindex $c1_gen_n $bit]] $clk_leaves]
+  set c2_n [add_tag_flop [register_name 2 $bit] $c2_point [add_inverter eco1_tag_gen_inv1_$bit $c2_point [lindex $c1_gen_n $bit]] $clk_leaves]
   set point [center_of [lindex $word_gen $bit]]
-  lappend c3_gen_n [add_tag_flop "u_pipe.c3_tag_gen\[$bit\]\$_DFF_P_" $point [add_inverter eco1_tag_gen_inv2_$bit $c2_point $c2_n] $clk_leaves]
+  lappend c3_gen_n [add_tag_flop [register_name 3 $bit] $point [add_inverter eco1_tag_gen_inv2_$bit $c2_point $c2_n] $clk_leaves]
 }
 
 # Compare the tag with the stored generation
@@ -309,7 +312,7 @@ set tag_flops {}
 foreach stage {1 2 3} {
   lappend tag_flops [find_inst [lindex $check_names [expr {$stage - 1}]]]
   for {set bit 0} {$bit < 10} {incr bit} {
-    lappend tag_flops [find_inst "u_pipe.c${stage}_tag_gen\[$bit\]\$_DFF_P_"]
+    lappend tag_flops [find_inst [register_name $stage $bit]]
   }
 }
 set first_point [center_of [lindex $tag_flops 0]]

@@ -16,7 +16,7 @@ set channel [open $result_dir/5_3_eco_cells.txt]
 set added [split [string trim [read $channel]] \n]
 close $channel
 foreach name $added {
-  select -type Inst -name [string map {[ \\[ ] \\] * \\* ? \\?} $name] -highlight 0
+  select -type Inst -name [string map {\\ ? [ ? ] ?} $name] -highlight 0
 }
 puts "Marked [llength $added] added cells"
 

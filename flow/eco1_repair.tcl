@@ -57,10 +57,14 @@ foreach net [$block getNets] {
 puts "Held [llength $held] cells and nets of the start"
 
 # Repair on the extracted wires at both corners
+# The change's hold margin is wider than the flow's: sign-off read a scan
+# link between two tag registers 10 ps worse at FF than this timing, and
+# repair here reaches only the change's own nets.
+set eco_hold_margin 20
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 {*}[routed_setup_options]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $slew_margin
 foreach object $held { $object setDoNotTouch 0 }
 buffer_missing_ports

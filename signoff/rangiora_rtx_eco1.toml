@@ -143,22 +143,26 @@ names = ["rec_seq[20]", "rec_seq[21]", "rec_seq[22]", "rec_seq[23]", "rec_seq[24
 reason = "records and completions store the low 20 bits of their sequence number, and a fetch request rebuilds the full number from una"
 
 # The routed 1.0 layout is the ECO's start
-# Ports, pins, their order, the outline and every start cell's place are kept.
+# Ports, pins, their order, the outline, every start cell's place and the
+# clock tree's cells and places are kept. The tag registers are the only new
+# sinks of the tree, each on an existing leaf.
 [frozen]
 start = "build/final/rangiora_rtx.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 adds the generation tag to the routed 1.0 layout, in free sites, with incremental routing"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_pipe.c1_tag_*", "u_pipe.c2_tag_*", "u_pipe.c3_tag_*"]
+reason = "the 33 tag registers of ECO 1 are new sinks of the clock tree, hung on its existing leaves"
 
 # Goals of the ECO's own size
 # The change is 83 cells: 33 tag registers, 23 inverters between their
 # stages, 10 XOR gates, two OR5, one OAI21 and three AND2 gates of the
-# compare and gating, and 11 port buffers. The trial round added 78 more in
-# repair (43 slew buffers on the tag nets and 35 hold buffers at the tag
-# ports and the scan splice), so cells added are held to the change and that
-# allowance with a quarter in hand. No start cell may change its size.
+# compare and gating, and 11 port buffers. The trial round added 122 more in
+# repair (43 slew buffers on the tag nets and 79 hold buffers at the tag
+# ports, the tag stages and the scan links, at the ECO's hold margin of
+# 20 ps), so cells added are held to the change and that allowance with a
+# quarter in hand. No start cell may change its size.
 [[goal]]
 figure = "cells_added"
-max = 181
+max = 236
 
 [[goal]]
 figure = "cells_resized"
