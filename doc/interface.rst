@@ -82,11 +82,18 @@ The engine relies on these preconditions of the transmit pipeline:
 - An event refers to an FPDU (by its cumulative ACK, a SACK block or a
   timeout) only eight or more cycles after the transfer of the FPDU's record.
   The round trip through the network keeps this.
-- No ACK event of a connection's earlier ``Open`` is offered after the
-  connection is opened again, because events carry no generation.
+- An ACK event offered with ``ack_reserved[10]`` clear is never one of a
+  connection's earlier ``Open`` once the connection is opened again.
+  Release 1.0 needs this of every event.
 - Each ``Open`` of a connection uses a generation number that differs from
-  that of every earlier ``Open`` whose payload can still arrive. Counting up
-  modulo 1024 for each connection meets this.
+  that of every earlier ``Open`` whose payload can still arrive or whose ACK
+  events can still be offered. Counting up modulo 1024 for each connection
+  meets this as long as no ACK event is offered after 1,024 or more later
+  ``Open`` commands of its connection. A generation that repeats within that
+  span (a host counter restarted after a core reset, or an ``Open`` that
+  reuses a generation) lets an event of the earlier ``Open`` pass the check
+  and act on the new connection, as every such event does in release 1.0.
+  Release 1.0 needs this for payload only.
 
 ACK events
 ----------
@@ -133,7 +140,10 @@ ACK events
    * - ``ack_reserved``
      - 20
      - in
-     - Not used
+     - Generation tag. Bits 9:0 hold the generation of the ``Open`` under
+       which the receive pipeline built the event, and bit 10 (the check
+       bit) is set when they do. Bits 19:11 are reserved and not read.
+       Release 1.0 reads none of these bits.
 
 Acceptance
 ~~~~~~~~~~
@@ -152,6 +162,31 @@ connection. Acceptance never waits on ``fch_ready``.
 An event for a connection that is not open when the event is accepted is
 consumed with no effect.
 
+Generation check
+~~~~~~~~~~~~~~~~
+
+The engine takes the tag only from an event transferred at ``ack_``, that is
+in a cycle with ``ack_valid`` and ``ack_ready`` both high. A timeout replay
+carries no tag, so the check never drops it. An event with the check bit set
+is compared with the connection's current generation, which is the one
+written by the connection's last ``Open`` and the one that its fetch requests
+carry on ``fch_gen``. When ``ack_reserved[9:0]`` differs from it,
+the event is consumed with no effect, exactly as an event for a closed
+connection:
+
+- ``una``, the ranges, the requested flags and the head group are left
+  unchanged.
+- The event makes no fetch request and no release request.
+- The pending-timeout bit is left as it is, set or clear.
+
+A dropped event still takes its slot, and acceptance is the same as for any
+other event. The next event on the connection sees the state that the events
+before the dropped one left, also when it follows in the next slot. With the
+check bit clear, the event is applied as in release 1.0.
+
+Release 1.0 ignores ``ack_reserved`` and applies every event on an open
+connection, whatever ``Open`` it belongs to.
+
 Scoreboard state
 ~~~~~~~~~~~~~~~~
 
@@ -165,10 +200,10 @@ touch.
 Update
 ~~~~~~
 
-An accepted event on an open connection with cumulative ACK ``A`` changes the
-state from (``U``, ranges, flags) as follows. The result is the same as if
-events were applied one at a time in acceptance order, including
-back-to-back events on one connection.
+An accepted event on an open connection that the generation check keeps,
+with cumulative ACK ``A``, changes the state from (``U``, ranges, flags) as
+follows. The result is the same as if events were applied one at a time in
+acceptance order, including back-to-back events on one connection.
 
 #. If ``A - U`` is below 2^19, the new ``una`` ``U'`` is ``A``. Otherwise
    the ACK is stale or out of the window, ``U'`` is ``U`` and the event's
@@ -555,7 +590,10 @@ has finished. ``ISN``, ``OPT_LO`` and ``OPT_HI`` are read at the start.
      - Loads the options word into ``OPT_HI`` and ``OPT_LO``.
    * - 4
      - ``Options write``
-     - Writes ``OPT_HI`` and ``OPT_LO`` to the options word.
+     - Writes ``OPT_HI`` and ``OPT_LO`` to the options word. A new
+       generation field does not change the generation that fetch requests
+       carry and that ACK events are checked against, which only ``Open``
+       sets.
 
 ``Open`` and ``Close`` wait for earlier release requests to drain, so busy
 can last as long as ``cpl_ready`` stays low. Busy also stays set while the
@@ -627,6 +665,9 @@ Requests that meet
        the old or the new word.
    * - Payload from before a close, or from an earlier ``Open``
      - Dropped, because the connection is closed or the generation differs.
+   * - An ACK event of an earlier ``Open``, offered after a reopen
+     - Dropped when its check bit is set. Release 1.0 applies it to the
+       reopened connection.
    * - Core reset alone, in mid-traffic
      - Everything in flight is dropped, every connection is closed, and the
        APB side aborts a command in progress.

@@ -9,9 +9,9 @@ payload of each lost MPA FPDU, frames that payload again and holds back send
 completions until the cumulative ACK covers them.
 
 The block, ``rangiora_rtx``, is hardened as one level and closed flat on
-ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and
-72,345 standard-cell instances after synthesis, where the requirements
-estimate about 50,000. The ports, the registers and the behaviour
+ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and, in
+release 1.0, 72,345 standard-cell instances after synthesis, where the
+requirements estimate about 50,000. The ports, the registers and the behaviour
 that you see at them are given in the interface specification. This document
 gives the structure behind them and derives the sizes and margins of the
 layout.
@@ -181,6 +181,10 @@ and in the scoreboard word. Every fetch request carries the generation of its
 connection on ``fch_gen``, and the DMA engine echoes it on ``pay_gen``. The
 framer drops payload whose generation differs from the options word, so
 payload fetched before a close is never framed on a reopened connection.
+In release 1.0 ACK events carry no generation, and the engine relies on the
+receive pipeline to offer no event of an earlier ``Open`` once the
+connection is opened again. ECO 1 lets an event carry the generation and
+drops a stale one (section ECO 1: generation tag on ACK events).
 
 Pipeline
 --------
@@ -222,7 +226,7 @@ An event accepted in cycle 0 moves through these steps:
      - read data registered at the macros
    * - 3
      - U1: stored boundaries rebased to the new ``una`` and compared with the
-       SACK blocks
+       SACK blocks, and in ECO 1 the event's generation tag checked
    * - 4
      - U2: ranges merged and compacted, scoreboard write, hole select
    * - 5
@@ -908,3 +912,222 @@ the framer:
 - Synthesis keeps every register, including those that are constant or
   equal to another from reset on, so that the sign-off command's RTL check
   can follow them. How many instances this adds was not measured.
+
+ECO 1: generation tag on ACK events
+-----------------------------------
+
+ECO 1 lets the receive pipeline tag each ACK event with the generation of the
+``Open`` under which it built the event. An event whose tag differs from the
+connection's current generation is dropped at U1, so an event of an earlier
+``Open`` that arrives after a reopen no longer acts on the new connection.
+This removes the release 1.0 precondition that no such event is offered. The
+tag's bits and the rule for a dropped event are given in the interface
+specification, sections ACK events and Generation check. An event with the
+check bit clear is handled as in release 1.0.
+
+The 1.0 sources are left unchanged, and make still builds and signs off the
+1.0 layout from them. The ECO is a patch to the RTL (``eco/eco1.patch``),
+which make applies to a copy of the sources, and its cells are added to the
+routed 1.0 layout.
+
+Compare and gating
+~~~~~~~~~~~~~~~~~~
+
+The tag moves with the event through one register per cycle, from the event
+register (stage C1) to U1 (stage C3). Stage Cn is the register that holds
+the event in cycle n of the table in section Pipeline. The check bit is
+registered as the AND of the event take (``ack_valid`` and ``ack_ready``) and
+``ack_reserved[10]``. The ``Open`` inject and the timeout replay share the
+event register with port events, and they carry the check bit clear, so the
+check never drops them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Stage
+     - Clock
+     - Reset
+   * - ``c1_tag_check``
+     - 1
+     - C1
+     - ``clk``
+     - none
+   * - ``c1_tag_gen``
+     - 10
+     - C1
+     - gated clock of the event register, enabled by the take
+     - none
+   * - ``c2_tag_check``, ``c2_tag_gen``
+     - 1, 10
+     - C2
+     - ``clk``
+     - none
+   * - ``c3_tag_check``, ``c3_tag_gen``
+     - 1, 10
+     - C3 (U1)
+     - ``clk``
+     - none
+
+The tag registers need no reset, because the tag is read only together with
+the event's valid, which is reset.
+
+The compare is placed at U1 because U1 is the first stage at which the
+stored generation is available. The scoreboard read issued in cycle 1
+returns in cycle 2 and is registered, with the bypass from U2, into the U1
+word register, which holds the generation in bits 167:158 (``HOLES`` = 3).
+Comparing there needs no new pipeline stage, so the latency from acceptance
+to fetch request stays at nine cycles. Only ``Open`` writes the generation
+into the scoreboard word, and events write it back unchanged, so an
+``Options write`` does not move it.
+
+An event is stale when its check bit is set and its tag differs from the
+word's generation. Each valid that leaves U1 is gated with the inverse of
+this condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Valid
+     - Carries
+   * - ``c4_valid``
+     - the event into U2: the scoreboard write-back, the merge that grants a
+       fetch and sets the pending-timeout bit, the bypass to the next event on
+       the connection, and the lookup's request in cycle 5, which also sets
+       the head group
+   * - ``rel_req_valid``
+     - the release request to the completion holdback
+
+A stale event therefore writes no word, requests no fetch or release, leaves
+the pending-timeout bit and the head group as they were, and is not seen by
+the bypass. The next event on the connection reads the word that the events
+before the stale one left. Acceptance is decided before U1 and is unchanged.
+
+Size
+~~~~
+
+The edit stage of the layout adds the change as these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Function
+   * - SDFHx1 scan registers
+     - 33
+     - tag registers, 11 bits at each of C1, C2 and C3
+   * - inverters
+     - 23
+     - each register's inverted output into the next stage, and the C3 check
+       bit into the gate
+   * - XOR2
+     - 10
+     - bitwise compare with the word's generation
+   * - OR5
+     - 2
+     - any bit differs
+   * - OAI21
+     - 1
+     - keep the event unless it is checked and differs
+   * - AND2
+     - 3
+     - the check bit's take, and the gates on the two valids
+   * - port buffers
+     - 11
+     - ``ack_reserved[10:0]``
+   * - total
+     - 83
+     -
+
+In the trial round, repair added 43 slew buffers on the tag nets and 35 hold
+buffers at the tag ports and the scan splice, and moved, resized or removed
+no start cell.
+
+Synthesis of the patched copy (``make eco1-synth``) gives 20,262 registers
+against 20,229 for release 1.0, which are the 33 tag registers. Its total of
+72,149 cells against 72,345 moves with any change to the RTL, so it is not a
+measure of the change.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The ECO is built on the routed 1.0 layout in these steps:
+
+#. Make builds the 1.0 layout from the unchanged sources.
+#. It copies the RTL, the model and the testbench under ``build/eco1``,
+   applies the patch to the copy, and synthesizes the copy for the
+   equivalence check and the sign-off.
+#. The edit stage places the new cells in free sites with every start cell
+   locked. Each register is clocked from the nearest leaf of the existing
+   clock tree and placed among that leaf's sinks, with at most two new
+   registers on a leaf, so that no leaf breaks the clock slew limit. Its scan
+   enable is that of the nearest scan flop. The 33 registers are stitched in
+   pipeline order into one ``clk`` chain, between two neighbouring flops of
+   that chain. The touched nets are routed by incremental global and detailed
+   routing.
+#. The repair stage holds every start cell, and every start net that the
+   change does not reach, with dont-touch, so that repair adds buffers only
+   on the change's nets. It repairs slew, setup and hold, and routes the
+   touched nets again.
+#. The 1.0 finishing steps (fill, checks, GDS and views) run in the ECO's
+   folder.
+
+You run these steps and the ECO's checks with the following targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco1-sources``
+     - the patched copy of the sources under ``build/eco1``, made again only
+       when an input changes
+   * - ``make eco1-synth``
+     - synthesis of the patched copy
+   * - ``make eco1-layout``
+     - the 1.0 layout, the edit and repair stages on it, and the finished
+       ECO layout and its views
+   * - ``make eco1-checks``
+     - the layout checks, the feed point check and the X check on the ECO
+   * - ``make eco1-cases``
+     - the planted cases of the layout checks and the X check, the reopen
+       case and the staging hold case, on the ECO
+   * - ``make eco1-equivalence``
+     - equivalence of the routed ECO netlist with the patched RTL
+   * - ``make eco1-picture``
+     - a picture of the ECO layout with the added cells marked
+   * - ``make signoff-eco1-lock``
+     - the sign-off command's lock, design and bench checks on the patched
+       copy, run in CI
+   * - ``make signoff``
+     - ``eco1-layout``, ``eco1-checks``, ``eco1-cases`` and
+       ``eco1-equivalence``, then the sign-off run on the ECO's
+       configuration
+   * - ``make signoff-1.0``
+     - the sign-off of release 1.0 on its own layout, with its own checks
+
+The ECO's sign-off configuration has the limits of release 1.0. It takes
+the routed 1.0 layout as its frozen start, keeping the ports, the pins, their
+order, the outline and the placement, and it lists ``ack_reserved[19:11]``
+as unread inputs. Its goals bound the size of the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Trial round
+   * - cells added
+     - 181 at most
+     - 161
+   * - cells resized
+     - 0
+     - 0
+   * - nets rerouted
+     - recorded
+     - 255
+
+The limit on added cells is the 83 cells of the change and the trial round's
+78 repair cells with a quarter in hand (83 + 1.25 x 78 = 180.5, rounded up).
