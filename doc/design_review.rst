@@ -241,3 +241,92 @@ and the run that covers each.
      - medium
      - None: the report gives the count of windows, not which ones.
      - runs signoff_1 and signoff_3
+
+ECO 1 review
+------------
+
+The plan of ECO 1, which tags ACK events with the generation of their
+``Open``, was reviewed against the requirements and the released design by
+working cases through it. The table gives the cases found, the fix now in
+the design and the test or run that covers each. The testbench cases are
+phases of the named runs in the patched testbench, and each can be run
+alone with ``+case=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An ``Open`` takes a slot while the receive pipeline holds an event of
+       another connection with the check bit set. Tag registers that capture
+       that event's tag with the inject drop the ``Open``'s scoreboard write,
+       and the connection is marked open with its old word.
+     - high
+     - The tag is taken only from an event transferred at ``ack_``: the
+       check bit is registered as the take and ``ack_reserved[10]``, so the
+       ``Open`` inject and the timeout replay carry it clear.
+     - test=review (``open_beside_tagged``, ``open_beside_stale``: an
+       ``Open`` while tagged or stale events fill every slot, its slot
+       meeting a tagged event that waits at ``ack_``), test=timeout
+       (``replay_pending``: a replay granted while a tagged event waits)
+   * - E2
+     - A stale event with A − U = 1,000 reaches a connection reopened at a
+       newer generation. The scoreboard write is gated, but a release
+       request that leaves U1 on its own valid releases completions whose
+       bytes are not acknowledged.
+     - high
+     - Both valids that leave U1 are gated: ``c4_valid``, which carries the
+       write-back, the fetch grant, the pending timeout, the bypass and the
+       lookup, and ``rel_req_valid``.
+     - test=review (``stale_newer_generation``), test=directed
+       (``stale_release``), stale events in every random run
+   * - E3
+     - A connection is opened at generation 5, closed and opened at 5 again.
+       A late event of the first ``Open`` matches and moves ``una``. A host
+       counter restarted after a core reset, or an event 1,024 ``Open``
+       commands late, does the same.
+     - medium
+     - The generation precondition covers ACK events, and the interface
+       specification and the integration notes state that counting modulo
+       1024 meets it only while no event is 1,024 ``Open`` commands late.
+     - test=review (``repeated_generation``: the late event is applied, as
+       the interface specification states), test=directed
+       (``generation_wrap``: 1023 to 0)
+   * - E4
+     - Repair upsizes a start buffer on a new path, and legalization at
+       about 60% utilization moves it or its neighbour, so that the frozen
+       placement fails. A buffer removed by repair fails it too.
+     - medium
+     - Repair holds every start cell and every start net that the change
+       does not reach, adds cells in free sites only, and legalization
+       moves only new cells. No start cell is listed under the frozen
+       table's exceptions, which name only the 33 tag registers as new sinks
+       of the clock tree.
+     - run eco1_trial (frozen: none moved, resized or removed)
+   * - E5
+     - Goals on cells added and nets rerouted taken from synthesis fail on a
+       correct ECO, because rerouting and hold repair reach beyond the new
+       logic.
+     - medium
+     - The trial round measured the repair allowance (122 cells beside the
+       83 of the change). Cells added are held to 236, and nets rerouted are
+       recorded.
+     - run eco1_trial (goals)
+
+The review also worked these cases through and found them to hold, and the
+patched testbench covers each: a dropped event leaves the macro word as
+every earlier write left it, so that the next event on the connection reads
+the right state through the bypass (test=review, ``stale_back_to_back``);
+stale events before, during and after a ``Close`` and an ``Open`` are
+dropped (test=commands, ``stale_around_reopen``); a stale timeout neither
+sets the pending-timeout bit nor ends a head-group hold (test=timeout,
+``replay_pending``, and test=review, ``stale_head_group``); with the check
+bit clear the engine acts as release 1.0 (test=directed, ``check_clear``); an
+``Options write`` of a new generation field does not change the generation
+that events are compared with (test=directed, ``options_write_generation``).
+Resets, scan mode and the ten-cycle bound are unaffected (test=core_reset,
+test=latency, and the scan shift through every chain of the ECO's layout).

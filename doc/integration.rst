@@ -397,12 +397,28 @@ open a connection:
 #. Give the transmit pipeline its credits for the connection (28 FPDUs and
    eight completions), and start sending.
 
-Each ``Open`` of a connection must use a generation that differs from the
-one of its previous ``Open``. Keep a 10-bit counter per connection and add
-one at each ``Open``. Keep the counters across a core reset, because the
-reset does not clear the options words. The DMA engine must return
-``fch_gen`` unchanged on ``pay_gen``, because the framer drops payload of
-any other generation.
+Each ``Open`` of a connection must use a generation that differs from that
+of every earlier ``Open`` whose payload can still arrive or whose ACK events
+can still be offered. Keep a 10-bit counter per connection and add one at
+each ``Open``. This meets the rule as long as no ACK event reaches the block
+1,024 or more ``Open`` commands of its connection late. Keep the counters
+across a core reset, because the reset does not clear the options words, and
+never give an ``Open`` a generation that its connection used before within
+that span: an event of the earlier ``Open`` would then pass the check and act
+on the new connection. The DMA engine must return ``fch_gen`` unchanged on
+``pay_gen``, because the framer drops payload of any other generation.
+
+Give the receive pipeline the generation with the ``Open`` of each
+connection, and let it tag every ACK event that it builds: the generation in
+``ack_reserved[9:0]`` and ``ack_reserved[10]`` set. The block consumes an
+event whose tag differs from the connection's current generation with no
+effect, exactly as an event for a closed connection, so an event of an
+earlier ``Open`` that is still in the receive pipeline when you reopen the
+connection does no harm. Drive ``ack_reserved[19:11]`` as you like; the block
+does not read them. An event with ``ack_reserved[10]`` clear is applied as in
+release 1.0, which reads none of these bits, and must then not be one of an
+earlier ``Open``. The interface specification, sections ACK events and
+Generation check, gives the rule.
 
 ``Options write`` replaces the whole word, generation included. To change
 the framing of an open connection, read the word with ``Options read``,
@@ -526,12 +542,14 @@ graded.
 Hand-off views
 --------------
 
-``make handoff`` writes these views under ``build/handoff/`` from the final
-layout, and ``make handoff-check`` compares them with the routed layout and
-with each other. ``make handoff-check-case`` gives the check four planted
-views that it must fail: a fast model with slow delays, a slow model graded
-2 ps short, a fast SPEF cut short and an abstract with shapes on M8. Both
-run in ``make signoff``.
+``make eco1-layout`` writes the views of release 1.1 under
+``build/eco1/handoff/`` from the ECO's final layout, and ``make eco1-checks``
+compares them with that layout and with each other. ``make eco1-cases``
+gives the check four planted views that it must fail: a fast model with slow
+delays, a slow model graded 2 ps short, a fast SPEF cut short and an
+abstract with shapes on M8. All three run in ``make signoff``. For release
+1.0 the same steps are ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-case``, under ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +606,47 @@ run in ``make signoff``.
 No model of the block's power grid or current is delivered for the top's IR
 analysis. Take the block's share from the section Power.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 is the routed layout of release 1.0 with ECO 1 added, which
+tags ACK events with their generation (specification, section ECO 1). The
+outline, the pins and their order, the supply straps and the place of every
+cell of release 1.0 are unchanged, so a floorplan and a power grid made for
+1.0 take 1.1 as they are. The views differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0
+   * - LEF abstract
+     - none: the file is byte for byte the one of release 1.0
+   * - GDS
+     - the ECO's cells in free sites and the wires of the nets it rerouted
+   * - Netlist
+     - the 33 tag registers, the compare and gating logic, the port buffers
+       of ``ack_reserved[10:0]``, and the repair buffers, with the tag
+       registers in scan chain 1
+   * - Liberty
+     - setup and hold arcs from ``ack_reserved[10:0]`` to ``clk``, which are
+       unconstrained pins in release 1.0
+   * - SPEF
+     - the added and rerouted nets
+   * - SDC
+     - the same constraints; the register that stands for the mean clock
+       arrival, which the port delays refer to, is another one
+
+Scan chain 1 is 33 flops longer than in release 1.0 (1,374 flops), so a
+test program written for 1.0 needs the new chain list, which ``make
+eco1-layout`` writes to ``build/eco1/pnr/scan_chains.txt``.
+
+To build release 1.0 instead, check out the same commit and run ``make
+final handoff`` (its layout and views go to ``build/final`` and
+``build/handoff``) and ``make signoff-1.0`` for its sign-off. ``make
+signoff`` builds both, since the ECO starts from the 1.0 layout, and signs
+off release 1.1. The views of release 1.1 are under ``build/eco1/handoff``.
+
 Weaknesses and open items
 -------------------------
 
@@ -597,9 +656,11 @@ Weaknesses and open items
   ``Close`` and ``Open`` sequence. The design relies on that sequence taking
   longer than the four cycles from an event's acceptance to U2, and a
   testbench assertion checks it in every run.
-- ACK events carry no generation either. The receive pipeline must offer no
-  event of a connection's earlier ``Open`` after the connection is opened
-  again (interface specification, section Sequence numbers).
+- ACK events are checked against the generation only when the receive
+  pipeline tags them (section Software). A generation that repeats within
+  1,024 ``Open`` commands of its connection, such as one from a host counter
+  restarted after a core reset, lets an event of the earlier ``Open``
+  through, as every such event goes through in release 1.0.
 - A timeout that meets an ACK covering every record fetches the newest FPDU
   again. The receiver discards the copy.
 - The payload staging buffer relies on the SRAM macros holding their read
