@@ -13,7 +13,7 @@ $(ECO1_PNR)/eco1_start.odb: $(PNR_DIR)/6_final.odb
 # the routed ECO is up to date and would not finish it again otherwise.
 # $(1) checkpoint, $(2) script, $(3) checkpoint before, $(4) other inputs
 define eco1_stage
-$(ECO1_PNR)/$(1).odb: $(2) $(ECO1_PNR)/$(3).odb $(4) $(PNR_BACK_COMMON)
+$(ECO1_PNR)/$(1).odb: $(2) flow/eco1_steps.tcl $(ECO1_PNR)/$(3).odb $(4) $(PNR_BACK_COMMON)
 	@echo "eco1: $(1) from $(2), log in $(ECO1_PNR)/$(1).log"
 	@rm -f $(ECO1_PNR)/6_final.odb
 	@start=$$$$(date +%s); \
