@@ -3,23 +3,14 @@
 source flow/settings.tcl
 source flow/late_settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/eco1_steps.tcl
 
 read_corners eco1_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Note each cell's master and place and each net's pins
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { $iterm getId }]
-}
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [net_pins $net]
-}
+note_layout
 
 # Free the fill's sites and keep the routing guides
 remove_fillers
@@ -279,15 +270,7 @@ buffer_missing_ports
 puts "Added [llength $eco_cells] cells of the change"
 
 # Legalize the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+legalize_new_cells
 
 # Stitch the new registers into the clk chain whose neighbours lie nearest
 # The registers go in pipeline order between two flops of that chain, and
@@ -350,41 +333,12 @@ dict for {index chain} $chains {
 }
 close $channel
 
-# Take the wires off every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} { dict set touched $name $net }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "Took the wires off [dict size $touched] nets"
-
-# Route the touched nets
-hold_net_layers [clock_trunk_nets] $clock_trunk_layers
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $result_dir/eco1_1_edit_drc.rpt -verbose 1
+# Route every net whose pins changed or moved again
+reroute_touched $result_dir/eco1_1_edit_drc.rpt
 
 # Report timing on new extraction
-extract_wires $result_dir/eco1_1_edit.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+report_extracted $result_dir/eco1_1_edit.spef
 report_checks -path_delay max -through [get_nets eco1_keep_event] -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # List the cells that the ECO added, for the repair stage and the picture
 set channel [open $result_dir/eco1_1_edit_cells.txt w]

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/late_settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/eco1_steps.tcl
 
 read_corners eco1_1_edit
 set_dont_use $dont_use_cells
@@ -14,17 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Note each cell's master and place and each net's pins
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { $iterm getId }]
-}
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [net_pins $net]
-}
+note_layout
 
 # Hold every cell and net of the 1.0 layout that the change does not reach
 # Repair may then add buffers in free sites on the change's own nets, and
@@ -70,56 +61,17 @@ foreach object $held { $object setDoNotTouch 0 }
 buffer_missing_ports
 
 # Legalize the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+legalize_new_cells
 
-# Take the wires off every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} { dict set touched $name $net }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "Took the wires off [dict size $touched] nets"
-
-# Route the touched nets again
-hold_net_layers [clock_trunk_nets] $clock_trunk_layers
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $result_dir/5_3_eco_drc.rpt -verbose 1
+# Route every net whose pins changed or moved again
+reroute_touched $result_dir/5_3_eco_drc.rpt
 set antennas [check_antennas -report_file $result_dir/5_3_antenna.rpt]
 if {$antennas} {
   error "$antennas nets break the antenna rules after the ECO"
 }
 
 # Report the repaired timing on new extraction
-extract_wires $result_dir/5_3_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_extracted $result_dir/5_3_eco.spef
 
 # List the cells that the ECO added in both stages, for the picture
 set channel [open $result_dir/eco1_1_edit_cells.txt]
