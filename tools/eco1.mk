@@ -6,7 +6,7 @@ ECO1_PNR_ENV = LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(ECO1_PNR) LAYOUT_HOOKS=tools/p
 # Start from the routed 1.0 layout, under a name of the ECO's own folder
 $(ECO1_PNR)/eco1_start.odb: $(PNR_DIR)/6_final.odb
 	@mkdir -p $(@D)
-	@ln -sfn $(shell realpath --relative-to=$(ECO1_PNR) $<) $@
+	@ln -sfn $$(realpath -m --relative-to=$(ECO1_PNR) $<) $@
 
 # Run one ECO stage script on the checkpoint before it
 # The finished layout is removed, since the second make below is told that
