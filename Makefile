@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco1-sources eco1-synth signoff-1.0 signoff-eco1-lock
+.PHONY: eco1-sources eco1-synth eco1-lef-compare signoff-1.0 signoff-eco1-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -130,8 +130,20 @@ eco1-synth: $(ECO1)/design.json
 signoff-1.0: final handoff layout-checks layout-cases xcheck xcheck-case reopen-case staging-hold-case feeds-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1.0
 
+# Compare the ECO's abstract with the one of release 1.0
+# The ECO keeps the outline, pins and supply straps, so the two should be
+# equal; a difference is printed for the release record.
+eco1-lef-compare: handoff eco1-layout
+	@if cmp -s $(BUILD)/handoff/$(TOP).lef $(ECO1)/handoff/$(TOP).lef; then \
+	  echo "eco1: the LEF abstract equals the one of release 1.0"; \
+	else \
+	  diff $(BUILD)/handoff/$(TOP).lef $(ECO1)/handoff/$(TOP).lef | head -20; \
+	  echo "eco1: the LEF abstract differs from the one of release 1.0"; \
+	fi
+
 # Sign-off of ECO 1, built on the 1.0 layout, and the own checks on the ECO's layout
-signoff: eco1-layout eco1-checks eco1-cases eco1-equivalence
+# The 1.0 final layout is the frozen check's start.
+signoff: final handoff eco1-layout eco1-checks eco1-cases eco1-equivalence eco1-lef-compare
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # The ECO's lock, design and bench checks, on the patched copy of the sources
