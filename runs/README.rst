@@ -106,3 +106,7 @@ Records of runs that did not build a layout:
 - `seeds_1 <seeds_1.rst>`_: the two testbench defects that run seed_probe
   found, fixed, and test=random and test=sameconn with seeds 1 to 200 each,
   all passing.
+- `eco1_trial <eco1_trial.rst>`_: the trial round of ECO 1 on the routed 1.0
+  layout, its two passes and the goals set from it.
+- `seeds_2 <seeds_2.rst>`_: test=random and test=sameconn with seeds 1 to
+  200 each on ECO 1, with the one failing seed diagnosed.
