@@ -8,9 +8,11 @@ mode with ideal clocks and wire estimates from placement. Routed runs give the
 sign-off command's worst slack over both modes and all corners, on extracted
 parasitics; overflow is the global router's and DRC the router's own check.
 Area is the design area that the layout reports, macros included.
-``signoff.csv`` holds the main figures of the latest whole sign-off run. It is
-written by the sign-off command under ``make signoff SIGNOFF_FLAGS=--record``,
-and later runs compare their figures with it.
+``signoff.csv`` holds the main figures of the latest whole sign-off run of
+each configuration, ``rangiora_rtx`` for release 1.0 and ``rangiora_rtx_eco1``
+for release 1.1. It is written by the sign-off command under ``make signoff
+SIGNOFF_FLAGS=--record`` (``make signoff-1.0`` for release 1.0), and later
+runs compare their figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +98,24 @@ and later runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows)
      - 45,991
+   * - `eco1_trial <eco1_trial.rst>`_
+     - ECO 1 on the routed 1.0 layout, every layout check of the sign-off
+       (PASS but the bench figures, not run)
+     - +34.3
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows)
+     - 46,016
+   * - `release_1_1 <release_1_1.rst>`_
+     - ECO 1, whole sign-off with the lock, frozen and goals judged, and the
+       release run on its build (PASS), release 1.1
+     - +34.3
+     - 0.0
+     - +9.2 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, and seeds 2 and 3)
+     - 46,016
 
 Records of runs that did not build a layout:
 

@@ -14,3 +14,18 @@ rangiora_rtx,setup_slack_ns,0.0317
 rangiora_rtx,synth_cells,72332
 rangiora_rtx,timed_endpoints,86618
 rangiora_rtx,wire_length_um,723781
+rangiora_rtx_eco1,bench_ack_interval_cycles,2
+rangiora_rtx_eco1,bench_ack_to_fetch_cycles,9
+rangiora_rtx_eco1,cell_area_um2,15911.3
+rangiora_rtx_eco1,core_area_um2,77128
+rangiora_rtx_eco1,die_area_um2,79552
+rangiora_rtx_eco1,excepted_endpoints,704
+rangiora_rtx_eco1,exceptions,12
+rangiora_rtx_eco1,hold_slack_ns,0.009151
+rangiora_rtx_eco1,max_delays_ns,1
+rangiora_rtx_eco1,period_ns,1
+rangiora_rtx_eco1,power_mw,86.3803
+rangiora_rtx_eco1,setup_slack_ns,0.034278
+rangiora_rtx_eco1,synth_cells,72136
+rangiora_rtx_eco1,timed_endpoints,86750
+rangiora_rtx_eco1,wire_length_um,729381
