@@ -306,7 +306,8 @@ alone with ``+case=NAME``.
        moves only new cells. No start cell is listed under the frozen
        table's exceptions, which name only the 33 tag registers as new sinks
        of the clock tree.
-     - run eco1_trial (frozen: none moved, resized or removed)
+     - runs eco1_trial and release_1_1 (frozen: none moved, resized or
+       removed)
    * - E5
      - Goals on cells added and nets rerouted taken from synthesis fail on a
        correct ECO, because rerouting and hold repair reach beyond the new
@@ -315,7 +316,8 @@ alone with ``+case=NAME``.
      - The trial round measured the repair allowance (122 cells beside the
        83 of the change). Cells added are held to 236, and nets rerouted are
        recorded.
-     - run eco1_trial (goals)
+     - run eco1_trial (goals set), run release_1_1 (205 cells added, 299
+       nets rerouted)
 
 The review also worked these cases through and found them to hold, and the
 patched testbench covers each: a dropped event leaves the macro word as

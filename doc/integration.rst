@@ -8,8 +8,10 @@ and completions from the transmit pipeline, asks the host DMA engine for the
 payload of each lost FPDU, and returns the framed FPDUs and the released
 completions to the transmit pipeline. The chip reaches it through an APB
 slave and its scan pins. The block is closed flat on ASAP7 at 1.0 GHz to the
-long-life grade and contains 13 SRAM macros and 108,746 placed cells besides
-fill and taps (run signoff_1). The behaviour at the ports and registers is in
+long-life grade and contains 13 SRAM macros and 108,951 placed cells besides
+fill and taps in release 1.1 (run release_1_1), 205 of them added by ECO 1
+to the 108,746 of release 1.0 (run signoff_1). The behaviour at the ports
+and registers is in
 the interface specification, and the structure, floorplan and budgets are in
 the block specification. These notes give what you need to place, connect,
 power, time and test the block in the chip.
@@ -189,20 +191,22 @@ command's IR check again, because the block's drop changes.
    * - VDD
      - 10, 50, ... 290
      - 192
-     - 0.76%
-     - 38%
+     - 0.80% (5.6 mV)
+     - 40%
    * - VSS
      - 30, 70, ... 270
      - 168
      - 0.91% (6.4 mV)
      - 46%
 
-The drop is that of run signoff_1 at the typical corner (0.70 V), with the
-power of the sustained workload, 86.25 mW, of which 68.02 mW are in the SRAM
+The drop is that of run release_1_1 at the typical corner (0.70 V), with the
+power of the sustained workload, 86.38 mW, of which 68.02 mW are in the SRAM
 macros (36.8 mW from their Liberty views and 31.2 mW from the specification's
-macro power). The drop of the top's grid down to the feed points adds to the
-block's, so the chip's budget must hold both. If the chip's limit is also 2%
-per rail, the top's grid may drop 1.24% on VDD and 1.09% on VSS at the block.
+macro power). Release 1.0 dropped 0.76% on VDD and 0.91% on VSS at 86.25 mW
+(run signoff_1). The drop of the top's grid down to the feed points adds to
+the block's, so the chip's budget must hold both. If the chip's limit is also
+2% per rail, the top's grid may drop 1.20% on VDD and 1.09% on VSS at the
+block.
 The switching activity came from a simulation without cell delays, so glitch
 power is left out. Dynamic drop was not analysed.
 
@@ -225,23 +229,23 @@ clock pins included, and skew is the spread of arrivals over the same pins.
      - Skew, SS and FF
      - Run
    * - ``clk``
-     - 258.4 ps, 165.1 ps
-     - 296.4 ps, 186.1 ps
-     - 43.7 ps, 24.6 ps
-     - signoff_1
+     - 258.4 ps, 165.2 ps
+     - 296.6 ps, 186.3 ps
+     - 43.7 ps, 24.7 ps
+     - release_1_1
    * - ``pclk``
-     - 96.0 ps, 56.1 ps
+     - 96.0 ps, 56.2 ps
      - 108.5 ps, 62.1 ps
      - 10.1 ps, 3.4 ps
-     - signoff_2
+     - release_1_1
 
 Every port budget below counts from the mean arrival. Build the top's tree
 so that the registers that drive and take the block's ports see the clock at
 that mean arrival, which means treating each clock pin of the block as a sink
 whose own insertion delay is the mean arrival at the corner that you balance
-at. Inside the block no port register is further than 13.1 ps (SS) or 8.7 ps
-(FF) from the mean on ``clk``, and 2.9 ps or 2.1 ps on ``pclk`` (the sign-off
-command's clock check, run signoff_2). Sign-off timed the ports with that
+at. Inside the block no port register is further than 13.1 ps (SS) or 8.9 ps
+(FF) from the mean on ``clk``, and 2.8 ps or 2.1 ps on ``pclk`` (the sign-off
+command's clock check, run release_1_1). Sign-off timed the ports with that
 spread included.
 
 Resets
@@ -295,7 +299,8 @@ cycle, because the APB port has no wait states. The last column is what
 remains inside the block at SS with the grade's derates, from the clock period
 less the 30 ps setup uncertainty, the external delay and the derated register
 setup (15 ps) or clock to output (86 ps) of the block specification, section
-Period budget. Run signoff_1 met every budget in both modes at SS and FF.
+Period budget. Runs signoff_1 and release_1_1 met every budget in both modes
+at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -525,11 +530,13 @@ table is then scaled and shifted, and each check table shifted, so that at
 every one of those points a late delay or a check is never less than graded
 timing, and an early delay never more. ``make handoff-check`` compares every
 table of every arc, rise and fall apart, with graded timing at those points,
-and fails on an optimism above 0.5 ps. In run signoff_3 it compared 40,848
+and fails on an optimism above 0.5 ps. In run release_1_1 it compared 41,024
 points at each corner and found no optimism. The largest pessimism was
-3.19 ps at SS and 3.23 ps at FF, on setup checks, and at most 0.63 ps on any
-delay. Points inside the tables are not compared. A probe at two inner points
-of the SS tables found at most 0.15 ps of optimism (runs signoff_3, section
+4.52 ps at SS and 4.55 ps at FF, on the setup check of ``ack_reserved[10]``,
+where the model writer's own figure is 4.3 ps below timing, and at most
+0.62 ps on any delay. In release 1.0 it was 3.19 ps and 3.23 ps (run
+signoff_3). Points inside the tables are not compared. A probe at two inner
+points of release 1.0's SS tables found at most 0.15 ps of optimism (runs signoff_3, section
 Hand-off views).
 
 The reset inputs ``rst_n`` and ``presetn`` have plain setup and hold arcs to
@@ -566,7 +573,7 @@ handoff-check-case``, under ``build/handoff/``.
        black boxes
      - ``make handoff``
      - ``make handoff-check``, top cell and extent against the die
-     - signoff_3
+     - release_1_1
    * - LEF abstract
      - ``rangiora_rtx.lef``
      - outline, signal pins, M7 supply pins, obstructions on M1 to M7
@@ -574,20 +581,20 @@ handoff-check-case``, under ``build/handoff/``.
      - ``make handoff-check``, size and pins against the layout, no shape
        above M7, obstructions on every layer that the layout uses, supply
        pins on the M7 straps
-     - signoff_3
+     - release_1_1
    * - Liberty timing model
      - ``rangiora_rtx_slow.lib``, ``rangiora_rtx_fast.lib``
      - graded port timing at SS and FF, as in the section Timing model
      - ``make handoff``
      - ``make handoff-check``, pins against the layout, every arc against
        graded timing, the fast model faster than the slow one
-     - signoff_3
+     - release_1_1
    * - Netlist
      - ``rangiora_rtx.v``
      - Verilog of the routed block with the scan chains stitched
      - ``make handoff``
      - ``make handoff-check``, ports against the layout
-     - signoff_3
+     - release_1_1
    * - SPEF
      - ``rangiora_rtx_slow.spef``, ``rangiora_rtx_fast.spef``
      - extracted parasitics, the same at both corners because the kit has
@@ -595,13 +602,13 @@ handoff-check-case``, under ``build/handoff/``.
      - ``make handoff``
      - ``make handoff-check``, design name, corner, units, and every net of
        the layout with its end
-     - signoff_3
+     - release_1_1
    * - SDC
      - ``rangiora_rtx_func.sdc``, ``rangiora_rtx_shift.sdc``
      - the constraints that the block was closed with, one file per mode
      - ``make handoff``
      - ``make handoff-check``, both clocks defined
-     - signoff_3
+     - release_1_1
 
 No model of the block's power grid or current is delivered for the top's IR
 analysis. Take the block's share from the section Power.
@@ -665,9 +672,11 @@ Weaknesses and open items
   again. The receiver discards the copy.
 - The payload staging buffer relies on the SRAM macros holding their read
   data while idle, as the section SRAM macros states.
-- DRC ran on 168 of the die's 837 windows in each draw: seeds 1 to 4 on the
-  layout of run signoff_1, and seeds 1 and 5 to 8 on the same layout in run
-  signoff_3, all clean. The report gives the number of windows and not which
+- DRC ran on 168 of the die's 837 windows in each draw: on release 1.1's
+  layout seed 1 in run release_1_1 and seeds 2 and 3 on the same layout in
+  the project's own build folder (the final DEF has the same MD5 sum), and
+  on release 1.0's layout seeds 1 to 8 (runs signoff_1 and signoff_3), all
+  clean. The report gives the number of windows and not which
   ones, so how far the draws overlap is not known, and some windows may not
   have been checked. The 80,394 markers in rules that stock blocks break too
   were not judged.
@@ -679,9 +688,9 @@ Weaknesses and open items
   only (0.7 V, 25 C) and derated for the other corners, and their power is
   the Liberty figures plus the specification's macro power.
 - At the corners of each arc's table the timing model is never faster than
-  graded timing, and slower by at most 3.19 ps at SS and 3.23 ps at FF (run
-  signoff_3). Inside the tables only two points at SS were probed.
-- The RTL check proved all but 249 of 62,895 compare points, which rest on
-  20,000 random cycles (CRC state bits in the framer, run signoff_1).
+  graded timing, and slower by at most 4.52 ps at SS and 4.55 ps at FF (run
+  release_1_1). Inside the tables only two points at SS were probed.
+- The RTL check proved all but 252 of 62,994 compare points, which rest on
+  20,000 random cycles (CRC state bits in the framer, run release_1_1).
 - No test patterns or fault coverage come with the block. Only the shift
   through every chain was simulated.

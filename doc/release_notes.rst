@@ -1,10 +1,191 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 of ``rangiora_rtx`` is commit 4ca5393. It is release 1.0 with
+ECO 1, which tags each ACK event with the generation of its connection's
+``Open`` and drops an event of an earlier ``Open`` (specification, section
+ECO 1). The 1.0 RTL and layout scripts are unchanged. The ECO's RTL, model
+and testbench are ``eco/eco1.patch``, which make applies to a copy of the
+sources, and its layout is a scripted ECO on the routed 1.0 layout, with the
+1.0 outline, pins and placement kept.
+
+The release was signed off by run release_1_1 (``runs/release_1_1.rst``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the
+release commit beside the project's folder, and then ``signoff run
+signoff/rangiora_rtx_eco1.toml --release`` ran on the same build.
+Both gave SIGNOFF PASS. The first passed 29 checks with the lock, the frozen
+layout and the goals judged, and wrote the recorded figures of
+``rangiora_rtx_eco1``. The release run passed 30 checks, the recorded
+figures compared among them, and found nothing open.
+
+Worst slack of run release_1_1, with the grade, in ps, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 1.1
+     - Hold, 1.1
+     - Setup, 1.0
+     - Hold, 1.0
+   * - func
+     - SS
+     - +34.3
+     - +28.8
+     - +31.7
+     - +28.8
+   * - func
+     - TT
+     - +164.9
+     - +15.8
+     - +164.0
+     - +15.8
+   * - func
+     - FF
+     - +218.7
+     - +9.2
+     - +218.9
+     - +9.2
+   * - shift
+     - SS
+     - +758.2
+     - +28.8
+     - +757.9
+     - +28.8
+   * - shift
+     - TT
+     - +843.7
+     - +15.8
+     - +843.6
+     - +15.8
+   * - shift
+     - FF
+     - +885.7
+     - +9.2
+     - +885.5
+     - +9.2
+
+The worst paths are those of release 1.0: setup from ``frm_ready`` into the
+framer's spill clock gate at SS, hold on a scan link of the head group table
+at FF. The setup path starts at a port, whose budget counts from the mean
+clock arrival. Its 2.6 ps gain against release 1.0 was not traced further.
+
+Frozen figures and goals of ECO 1 (frozen check, start the routed 1.0
+layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.1
+   * - Cells added
+     - at most 236 (the change's 83 and the trial round's 122 of repair,
+       with a quarter in hand)
+     - 205
+   * - Cells removed, resized, moved
+     - none (placement keep, and resized at most 0)
+     - 0, 0, 0
+   * - Nets rerouted
+     - recorded
+     - 299
+   * - Ports, pins, pin order, outline, placement, clock tree
+     - kept (the 33 tag registers are the tree's only new sinks)
+     - kept
+
+Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release_1_0)
+     - Release 1.1 (release_1_1)
+   * - Checks passed, recording run and release run
+     - 28, 29 (frozen not applicable)
+     - 29, 30
+   * - Instances after synthesis (sign-off's count)
+     - 72,332
+     - 72,136 (the patched RTL synthesized anew, 33 registers more)
+   * - Placed cells besides fill and taps
+     - 108,746
+     - 108,951
+   * - Cell area
+     - 15,886 um²
+     - 15,911 um²
+   * - Wire length
+     - 723,781 um
+     - 729,381 um
+   * - Die area
+     - 79,552 um²
+     - 79,552 um²
+   * - Timed endpoints
+     - 86,618
+     - 86,750
+   * - ``clk`` skew and insertion at SS (own check)
+     - 43.7 ps, 296.4 ps
+     - 43.7 ps, 296.6 ps
+   * - SLVT share
+     - 4.98%
+     - 4.98%
+   * - Static IR drop, VDD and VSS
+     - 0.76%, 0.91%
+     - 0.80%, 0.91%
+   * - Power on the sustained workload, TT
+     - 86.25 mW
+     - 86.38 mW
+   * - Coverage, lines and branches
+     - 99.46%, 97.31%
+     - 99.46%, 97.09%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 3.19 ps, 3.23 ps
+     - 4.52 ps, 4.55 ps
+   * - Scan chains
+     - 16, at most 1,341 flops
+     - 16, chain 1 at 1,374 flops
+   * - DRC markers in rules that stock blocks break (not judged)
+     - 80,394
+     - 80,568
+
+The limits are those of release 1.0 (``signoff/rangiora_rtx_eco1.limits.toml``
+has the same figures as ``signoff/rangiora_rtx.limits.toml``).
+
+The hand-off views are built from the ECO's layout by ``make eco1-layout``
+under ``build/eco1/handoff/`` and checked by ``make eco1-checks``. The LEF
+abstract equals release 1.0's byte for byte. The Liberty models carry setup
+and hold arcs on ``ack_reserved[10:0]``, the netlist has the ECO's cells and
+scan chain 1 is 33 flops longer, and the SDC refers its port delays to
+another register at the mean clock arrival. The integration notes, section
+Changes from release 1.0, list the changes view by view and tell you how to
+build release 1.0.
+
+Weaknesses and open items of release 1.1 are those of release 1.0 below,
+with the testbench defects of run seed_probe fixed, and these:
+
+- The generation check protects only tagged events, and only while no
+  generation repeats within 1,024 ``Open`` commands of a connection.
+- test=random with seed 19 fails on ECO 1 in the testbench: a random phase
+  breaks the 28-FPDU credit, and the run then waits for an ``Open`` behind a
+  held record (run seeds_2). Other random and sameconn phases still run at
+  32 FPDUs.
+- The model writer's setup figure on ``ack_reserved[10]`` is 4.3 ps below
+  timing, so the view check's limit on the plain model is 5 ps. The shipped
+  models are graded from timing and show no optimism.
+- DRC of the ECO's layout ran with seed 1 in run release_1_1, and with
+  seeds 2 and 3 on the same layout in the project's own build folder, all
+  clean, each on 168 of 837 windows.
+
 Release 1.0
 -----------
 
-Release 1.0 of ``rangiora_rtx`` is commit c6a4433, tagged ``v1.0``. It is the
+Release 1.0 of ``rangiora_rtx`` is commit c6a4433. It is the
 routed block of the RTL frozen at commit e69a46d, closed flat on ASAP7 at
 1.0 GHz to the long-life grade, with 13 SRAM macros and 72,345 standard-cell
 instances after synthesis.
@@ -53,7 +234,7 @@ Worst slack of run release_1_0, with the grade, in ps:
      - +9.2
 
 Limits
-------
+~~~~~~
 
 The block was signed off against the limits of the block implementation
 specification as locked at RTL freeze, with the outline goal added then: a
@@ -67,7 +248,7 @@ clock skew and insertion delay, the clock layers, the SLVT share, scan shift,
 the four-state reset and the hand-off views.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the GDS, the LEF abstract, the netlist with scan, the
 SDC of each mode, a Liberty model for SS and for FF with the grade applied,
@@ -77,7 +258,7 @@ signoff``. The integration notes, section Hand-off views, list each file and
 what it contains.
 
 Changes since RTL freeze
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL has not changed since commit e69a46d. Since the freeze was declared
 with run signoff_1, these changed:
@@ -101,7 +282,7 @@ with run signoff_1, these changed:
   inputs in the same cycle. The integration notes are written as a guide.
 
 Weaknesses and open items
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release requests carry no generation. The testbench check and the reopen
   sweep found no request of an earlier ``Open`` reaching a reopened
@@ -124,5 +305,5 @@ Weaknesses and open items
   backlog of its own making, and with seeds 3, 14, 50 and 52 (of 1 to 60)
   test=sameconn breaks the 28-FPDU credit in its last phase and then stops
   sending ACKs while a record is held, which the specification says only an
-  ACK releases. The bench was left as signed off, and these runs stand as
-  listed misses.
+  ACK releases. The bench was left as signed off, and these runs stood as
+  listed misses. Release 1.1 fixes both defects (run seeds_1).

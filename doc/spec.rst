@@ -978,9 +978,21 @@ stored generation is available. The scoreboard read issued in cycle 1
 returns in cycle 2 and is registered, with the bypass from U2, into the U1
 word register, which holds the generation in bits 167:158 (``HOLES`` = 3).
 Comparing there needs no new pipeline stage, so the latency from acceptance
-to fetch request stays at nine cycles. Only ``Open`` writes the generation
-into the scoreboard word, and events write it back unchanged, so an
-``Options write`` does not move it.
+to fetch request stays at nine cycles. The compare reads two registers and
+drives the two valids' registers through four gates, and in the trial round
+it had 502 ps of setup slack at SS in the flow's timing, so it takes nothing
+from the period budget of U1.
+
+Because the event register's gated clock holds ``c1_tag_gen`` until the next
+take, at least two cycles later, ``c2_tag_gen`` is not needed for the
+result: ``c3_tag_gen`` could be loaded from ``c1_tag_gen`` directly. The
+mutant that does so passed every run of the patched testbench, for this
+reason. ``c2_tag_gen`` is kept so that the tag moves with its event one
+stage a cycle, as the other event fields do, and stays right if the slot
+spacing ever changes, at the cost of ten registers.
+
+Only ``Open`` writes the generation into the scoreboard word, and events
+write it back unchanged, so an ``Options write`` does not move it.
 
 An event is stale when its check bit is set and its tag differs from the
 word's generation. Each valid that leaves U1 is gated with the inverse of

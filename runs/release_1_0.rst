@@ -1,7 +1,7 @@
 Release 1.0 sign-off
 ====================
 
-Release 1.0 is commit c6a4433, tagged ``v1.0``. Its sign-off is one
+Release 1.0 is commit c6a4433. Its sign-off is one
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of that commit,
 recorded as signoff_3, followed by the sign-off command's release run on the
 same build::
