@@ -979,9 +979,9 @@ returns in cycle 2 and is registered, with the bypass from U2, into the U1
 word register, which holds the generation in bits 167:158 (``HOLES`` = 3).
 Comparing there needs no new pipeline stage, so the latency from acceptance
 to fetch request stays at nine cycles. The compare reads two registers and
-drives the two valids' registers through four gates, and in the trial round
-it had 502 ps of setup slack at SS in the flow's timing, so it takes nothing
-from the period budget of U1.
+drives the two valids' registers through four gates, and in the first pass
+of the trial round it had 502 ps of setup slack at SS in the flow's timing,
+so it takes nothing from the period budget of U1.
 
 Because the event register's gated clock holds ``c1_tag_gen`` until the next
 take, at least two cycles later, ``c2_tag_gen`` is not needed for the
@@ -1053,9 +1053,10 @@ The edit stage of the layout adds the change as these cells:
      - 83
      -
 
-In the trial round, repair added 43 slew buffers on the tag nets and 35 hold
-buffers at the tag ports and the scan splice, and moved, resized or removed
-no start cell.
+In the trial round and in release 1.1 (runs eco1_trial and release_1_1),
+repair added 43 slew buffers on the tag nets and 79 hold buffers at the tag
+ports, between the tag stages and on the scan links, at the ECO's hold
+margin of 20 ps, and moved, resized or removed no start cell.
 
 Synthesis of the patched copy (``make eco1-synth``) gives 20,262 registers
 against 20,229 for release 1.0, which are the 33 tag registers. Its total of
@@ -1081,8 +1082,9 @@ The ECO is built on the routed 1.0 layout in these steps:
    routing.
 #. The repair stage holds every start cell, and every start net that the
    change does not reach, with dont-touch, so that repair adds buffers only
-   on the change's nets. It repairs slew, setup and hold, and routes the
-   touched nets again.
+   on the change's nets. It repairs slew, setup and hold, the hold of the
+   change's endpoints to a margin of 20 ps, and routes the touched nets
+   again.
 #. The 1.0 finishing steps (fill, checks, GDS and views) run in the ECO's
    folder.
 
@@ -1114,16 +1116,17 @@ You run these steps and the ECO's checks with the following targets:
      - the sign-off command's lock, design and bench checks on the patched
        copy, run in CI
    * - ``make signoff``
-     - ``eco1-layout``, ``eco1-checks``, ``eco1-cases`` and
-       ``eco1-equivalence``, then the sign-off run on the ECO's
-       configuration
+     - the 1.0 layout and views, ``eco1-layout``, ``eco1-checks``,
+       ``eco1-cases``, ``eco1-equivalence`` and the comparison of the two
+       LEF abstracts, then the sign-off run on the ECO's configuration
    * - ``make signoff-1.0``
      - the sign-off of release 1.0 on its own layout, with its own checks
 
 The ECO's sign-off configuration has the limits of release 1.0. It takes
 the routed 1.0 layout as its frozen start, keeping the ports, the pins, their
-order, the outline and the placement, and it lists ``ack_reserved[19:11]``
-as unread inputs. Its goals bound the size of the ECO:
+order, the outline, the placement and the clock tree, whose only new sinks
+are the 33 tag registers, and it lists ``ack_reserved[19:11]`` as unread
+inputs. Its goals bound the size of the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -1131,15 +1134,20 @@ as unread inputs. Its goals bound the size of the ECO:
    * - Goal
      - Limit
      - Trial round
+     - Release 1.1
    * - cells added
-     - 181 at most
-     - 161
+     - 236 at most
+     - 205
+     - 205
    * - cells resized
+     - 0
      - 0
      - 0
    * - nets rerouted
      - recorded
-     - 255
+     - 299
+     - 299
 
 The limit on added cells is the 83 cells of the change and the trial round's
-78 repair cells with a quarter in hand (83 + 1.25 x 78 = 180.5, rounded up).
+122 repair cells with a quarter in hand (83 + 1.25 x 122 = 235.5, rounded
+up).
