@@ -289,3 +289,21 @@ Seeds 2 and 3 ran on the same layout in the project's own build folder
 4 jobs. Which windows they covered, and so whether every wire that the ECO
 rerouted was drawn, is not known. The patched testbench's seeds outside the
 sign-off list are in run seeds_2.
+
+Release 1.0 on the same commit
+------------------------------
+
+``make signoff-1.0`` ran in the project's own build folder on the code of
+commit 4ca5393 (the files that the build reads are those of the release
+commit; only documents differed), with 8 jobs, after the release run. It
+built nothing new, since the 1.0 layout there has the same MD5 sum as
+release 1.0's, ran the project's own checks and planted cases on it with the
+fixed testbench, and the sign-off command on ``signoff/rangiora_rtx.toml``
+without ``--record``. It took 61 minutes and ended::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rangiora_rtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock was judged there too, since the project's folder sits beside the
+locked limits. Release 1.0's recorded figures held with the fixed testbench.
