@@ -11,18 +11,19 @@ $(ECO1_PNR)/eco1_start.odb: $(PNR_DIR)/6_final.odb
 # Run one ECO stage script on the checkpoint before it
 # The finished layout is removed, since the second make below is told that
 # the routed ECO is up to date and would not finish it again otherwise.
-# $(1) checkpoint, $(2) script, $(3) checkpoint before, $(4) other inputs
-define eco1_stage
-$(ECO1_PNR)/$(1).odb: $(2) flow/eco1_steps.tcl $(ECO1_PNR)/$(3).odb $(4) $(PNR_BACK_COMMON)
-	@echo "eco1: $(1) from $(2), log in $(ECO1_PNR)/$(1).log"
-	@rm -f $(ECO1_PNR)/6_final.odb
+# $(1) label, $(2) folder, $(3) environment, $(4) checkpoint, $(5) script,
+# $(6) checkpoint before, $(7) other inputs
+define layout_eco_stage
+$(2)/$(4).odb: $(5) flow/eco1_steps.tcl $(2)/$(6).odb $(7) $(PNR_BACK_COMMON)
+	@echo "$(1): $(4) from $(5), log in $(2)/$(4).log"
+	@rm -f $(2)/6_final.odb
 	@start=$$$$(date +%s); \
-	  $(ECO1_PNR_ENV) $(PNR) -exit $(2) > $(ECO1_PNR)/$(1).log 2>&1 || { tail -30 $(ECO1_PNR)/$(1).log; exit 1; }; \
-	  echo "eco1: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO1_PNR)/$(1).time
+	  $(3) $(PNR) -exit $(5) > $(2)/$(4).log 2>&1 || { tail -30 $(2)/$(4).log; exit 1; }; \
+	  echo "$(1): $(4) took $$$$(( $$$$(date +%s) - start )) s" | tee $(2)/$(4).time
 endef
 
-$(eval $(call eco1_stage,eco1_1_edit,flow/eco1_edit.tcl,eco1_start,$(PNR_DIR)/scan_chains.txt))
-$(eval $(call eco1_stage,5_3_eco,flow/eco1_repair.tcl,eco1_1_edit,))
+$(eval $(call layout_eco_stage,eco1,$(ECO1_PNR),$(ECO1_PNR_ENV),eco1_1_edit,flow/eco1_edit.tcl,eco1_start,$(PNR_DIR)/scan_chains.txt))
+$(eval $(call layout_eco_stage,eco1,$(ECO1_PNR),$(ECO1_PNR_ENV),5_3_eco,flow/eco1_repair.tcl,eco1_1_edit,))
 
 # Finish the ECO's layout and write its views with the 1.0 steps, in the ECO's folder
 # The routed ECO takes the place of 1.0's timing ECO there, so make is told
