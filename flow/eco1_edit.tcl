@@ -24,23 +24,6 @@ set or_master OR5x1_ASAP7_75t_R
 set oai_master OAI21x1_ASAP7_75t_R
 set and_master AND2x2_ASAP7_75t_R
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "no cell $name in the layout" }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
-  return $net
-}
-
-proc center_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc mean_of {points} {
   set x 0
   set y 0
@@ -146,18 +129,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 set compare_point [mean_of [concat [lmap inst $word_gen { center_of $inst }] [list [center_of $c4_valid]]]]
 
-# Scan enable of the nearest scan flop
+# Scan flops, for the nearest scan enable
 set scan_flops [lmap inst [$block getInsts] { if {[regexp {^SDFH} [[$inst getMaster] getName]]} { set inst } else continue }]
-proc nearest_scan_enable {point} {
-  global scan_flops
-  set best ""
-  foreach inst $scan_flops {
-    lassign [center_of $inst] x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
-  }
-  pin_net [lindex $best 0] SE
-}
 
 # Add a tag register, its data from a net, clocked from the nearest leaf, among that leaf's sinks
 # Its scan enable is that of the nearest scan flop, and its scan input is stitched once every new register has its place.
@@ -275,21 +248,6 @@ legalize_new_cells
 # Stitch the new registers into the clk chain whose neighbours lie nearest
 # The registers go in pipeline order between two flops of that chain, and
 # the chain's list for the shift check is written again.
-proc chain_list {file} {
-  set chains {}
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> index clock length]} {
-      set current $index
-      dict set chains $index clock $clock
-      dict set chains $index members {}
-    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-      dict with chains $current { lappend members $name }
-    }
-  }
-  close $channel
-  return $chains
-}
 set chains [chain_list $::env(ECO_START_DIR)/scan_chains.txt]
 set tag_flops {}
 foreach stage {1 2 3} {
@@ -325,13 +283,7 @@ set members [linsert $members [expr {$position + 1}] {*}[lmap inst $tag_flops { 
 dict set chains $chain_index members $members
 puts "Stitched [llength $tag_flops] registers into chain $chain_index after [lindex $members $position]"
 
-set channel [open $result_dir/scan_chains.txt w]
-dict for {index chain} $chains {
-  set length [llength [dict get $chain members]]
-  puts $channel "chain $index clock [dict get $chain clock] length $length inverting [expr {$length % 2}]"
-  foreach name [dict get $chain members] { puts $channel "  $name" }
-}
-close $channel
+write_chains $chains $result_dir/scan_chains.txt
 
 # Route every net whose pins changed or moved again
 reroute_touched $result_dir/eco1_1_edit_drc.rpt

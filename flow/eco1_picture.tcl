@@ -1,4 +1,4 @@
-# Layout picture of ECO 1, with the cells that the ECO added marked
+# Layout picture of an ECO, with the cells that it added marked
 
 source flow/settings.tcl
 
@@ -15,10 +15,14 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set channel [open $result_dir/5_3_eco_cells.txt]
 set added [split [string trim [read $channel]] \n]
 close $channel
+# Spare cells take a colour of their own, apart from repair buffers
+set spares 0
 foreach name $added {
-  select -type Inst -name [string map {\\ ? [ ? ] ?} $name] -highlight 0
+  set group [string match spare_* $name]
+  incr spares $group
+  select -type Inst -name [string map {\\ ? [ ? ] ?} $name] -highlight $group
 }
-puts "Marked [llength $added] added cells"
+puts "Marked [llength $added] added cells, $spares of them spares"
 
 # Save the whole die
 set height 1000
@@ -27,4 +31,6 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -resolution [expr {[lindex $area 3] / double($height)}] $result_dir/eco1.png
+set name eco1
+if {[info exists ::env(LAYOUT_PICTURE_NAME)]} { set name $::env(LAYOUT_PICTURE_NAME) }
+save_image -area $area -resolution [expr {[lindex $area 3] / double($height)}] $result_dir/$name.png

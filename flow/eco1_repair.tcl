@@ -74,15 +74,6 @@ if {$antennas} {
 report_extracted $result_dir/5_3_eco.spef
 
 # List the cells that the ECO added in both stages, for the picture
-set channel [open $result_dir/eco1_1_edit_cells.txt]
-set added [split [string trim [read $channel]] \n]
-close $channel
-foreach inst [$block getInsts] {
-  if {![dict exists $before_cells [$inst getName]]} { lappend added [$inst getName] }
-}
-set channel [open $result_dir/5_3_eco_cells.txt w]
-puts $channel [join [lsort -unique $added] \n]
-close $channel
-puts "The ECO added [llength [lsort -unique $added]] cells in all"
+write_added_cells $result_dir/eco1_1_edit_cells.txt $result_dir/5_3_eco_cells.txt
 
 write_db $result_dir/5_3_eco.odb

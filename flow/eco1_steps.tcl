@@ -73,3 +73,75 @@ proc report_extracted {spef} {
   report_tns -min
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Find a cell or a pin's net, and stop if there is none
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "no cell $name in the layout" }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+  return $net
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan enable net of the scan flop nearest a point, in database units
+proc nearest_scan_enable {point} {
+  global scan_flops
+  set best ""
+  foreach inst $scan_flops {
+    lassign [center_of $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+  }
+  pin_net [lindex $best 0] SE
+}
+
+# Read and write the list of scan chains that the shift check takes
+proc chain_list {file} {
+  set chains {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> index clock length]} {
+      set current $index
+      dict set chains $index clock $clock
+      dict set chains $index members {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict with chains $current { lappend members $name }
+    }
+  }
+  close $channel
+  return $chains
+}
+
+proc write_chains {chains file} {
+  set channel [open $file w]
+  dict for {index chain} $chains {
+    set length [llength [dict get $chain members]]
+    puts $channel "chain $index clock [dict get $chain clock] length $length inverting [expr {$length % 2}]"
+    foreach name [dict get $chain members] { puts $channel "  $name" }
+  }
+  close $channel
+}
+
+# List the cells that an earlier stage and this one added
+proc write_added_cells {earlier file} {
+  global before_cells
+  set channel [open $earlier]
+  set added [split [string trim [read $channel]] \n]
+  close $channel
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} { lappend added [$inst getName] }
+  }
+  set channel [open $file w]
+  puts $channel [join [lsort -unique $added] \n]
+  close $channel
+  puts "The ECO added [llength [lsort -unique $added]] cells in all"
+}
