@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco1-sources eco1-synth eco1-lef-compare signoff-1.0 signoff-eco1-lock
+.PHONY: eco1-sources eco1-synth eco1-lef-compare spares-lef-compare signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -51,14 +51,23 @@ ECO1_INPUTS := design.json eco/eco1.patch $(sort $(wildcard rtl/* model/*.sv mod
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) SIM_ROOT=$(ECO1)/ RTL_INCLUDE=$(ECO1)/rtl \
   RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))"
 
+# Release 1.2: spare cells on the routed ECO 1 layout
+# The spares change no RTL, so the stage's sub-make reads ECO 1's patched
+# sources and synthesized netlist, and keeps its own layout and views.
+SPARES := $(BUILD)/spares
+SPARES_CONFIG := signoff/$(TOP)_spares.toml
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES) SIM_ROOT=$(ECO1)/ RTL_INCLUDE=$(ECO1)/rtl \
+  RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))" SYNTH_DIR=$(ECO1)/synth
+
 # Tool steps
 # The equivalence include comes after the layout's, which may name a later
 # netlist for it to prove, and the ECO's include after both, whose stages it
-# reads.
+# reads, and the spares' include after the ECO's.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk,$(wildcard tools/*.mk))
 include tools/equivalence.mk
 include tools/eco1.mk
+include tools/spares.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -141,14 +150,31 @@ eco1-lef-compare: handoff eco1-layout
 	  echo "eco1: the LEF abstract differs from the one of release 1.0"; \
 	fi
 
-# Sign-off of ECO 1, built on the 1.0 layout, and the own checks on the ECO's layout
+# Sign-off of release 1.1, ECO 1 on the 1.0 layout, and the own checks on its layout
 # The 1.0 final layout is the frozen check's start.
-signoff: final handoff eco1-layout eco1-checks eco1-cases eco1-equivalence eco1-lef-compare
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+signoff-1.1: final handoff eco1-layout eco1-checks eco1-cases eco1-equivalence eco1-lef-compare
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1.1
 
-# The ECO's lock, design and bench checks, on the patched copy of the sources
+# Compare the abstract of release 1.2 with the one of release 1.1
+spares-lef-compare: eco1-layout spares-layout
+	@if cmp -s $(ECO1)/handoff/$(TOP).lef $(SPARES)/handoff/$(TOP).lef; then \
+	  echo "spares: the LEF abstract equals the one of release 1.1"; \
+	else \
+	  diff $(ECO1)/handoff/$(TOP).lef $(SPARES)/handoff/$(TOP).lef | head -20; \
+	  echo "spares: the LEF abstract differs from the one of release 1.1"; \
+	fi
+
+# Sign-off of release 1.2, the spares on the 1.1 layout, and the own checks on its layout
+# The 1.1 final layout is the frozen check's start.
+signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+# The lock, design and bench checks of ECO 1 and release 1.2, on the patched copy of the sources
 signoff-eco1-lock: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco1_lock
 
+signoff-spares-lock: eco1-sources
+	signoff run $(SPARES_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_spares_lock
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock place pnr-check-case equivalence signoff-early
