@@ -130,3 +130,6 @@ Records of runs that did not build a layout:
   layout, its two passes and the goals set from it.
 - `seeds_2 <seeds_2.rst>`_: test=random and test=sameconn with seeds 1 to
   200 each on ECO 1, with the one failing seed diagnosed.
+- `seeds_3 <seeds_3.rst>`_: every phase of test=random and test=sameconn at
+  the credit of 28 FPDUs, and seeds 1 to 200 of each on the 1.0 RTL and on
+  ECO 1, all passing.
