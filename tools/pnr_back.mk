@@ -155,6 +155,23 @@ slvt-check-case: $(PNR_DIR)/6_final.odb scripts/check_slvt.tcl $(SLVT_CASE)
 	  grep -q '^FAIL slvt_share' $(PNR_DIR)/6_slvt_case.log || { echo "slvt-check-case: the check passed a layout over the share" >&2; exit 1; }; \
 	  echo "slvt-check-case: the check failed the layout over the share, as it should"
 
+# Hold the spare cells to their cover, ties and dont_touch, and see the check fail on a layout with faults planted
+SPARES_CASE := tests/cases/check_spares_faults.tcl
+
+spares-check: $(PNR_DIR)/6_final.odb scripts/check_spares.tcl
+	@$(PNR_BACK_ENV) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|  |check_spares)' $(PNR_DIR)/6_spares.log; exit $$status
+
+spares-check-case: $(PNR_DIR)/6_final.odb scripts/check_spares.tcl $(SPARES_CASE)
+	@$(PNR_BACK_ENV) CHECK_FAULTS=$(SPARES_CASE) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares_case.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|  |check_spares|spares fault)' $(PNR_DIR)/6_spares_case.log; \
+	  test $$status -ne 0 || { echo "spares-check-case: the check passed a layout with planted faults" >&2; exit 1; }; \
+	  for item in gate_cover tie_inputs dont_touch; do \
+	    grep -q "^FAIL $$item:" $(PNR_DIR)/6_spares_case.log || { echo "spares-check-case: the check missed the $$item fault" >&2; exit 1; }; \
+	  done; \
+	  test $$(grep -c '^FAIL' $(PNR_DIR)/6_spares_case.log) -eq 3 || { echo "spares-check-case: an item failed that no fault was planted for" >&2; exit 1; }; \
+	  echo "spares-check-case: the check failed the deleted cluster, the open input and the cleared dont_touch, as it should"
+
 # Shift random bits through every scan chain of the final netlist in the simulator
 # The kit models only its RVT cells, so the other flavours are copies under
 # their own names. Scan flops come from the bench writer, clock gates and
@@ -209,4 +226,4 @@ layout-checks: clock-check slvt-check scan-check handoff-check
 layout-cases: clock-check-case slvt-check-case scan-check-case handoff-check-case
 
 .PHONY: cts route eco finish gds final handoff layout-checks layout-cases
-.PHONY: handoff-check handoff-check-case clock-check clock-check-case slvt-check slvt-check-case scan-check scan-check-case
+.PHONY: spares-check spares-check-case handoff-check handoff-check-case clock-check clock-check-case slvt-check slvt-check-case scan-check scan-check-case

@@ -22,10 +22,10 @@ spares-layout: $(SPARES_PNR)/5_3_eco.odb eco1-synth
 	@$(SPARES_LAYOUT_MAKE) final handoff
 
 spares-checks: spares-layout
-	@$(SPARES_LAYOUT_MAKE) layout-checks spare-check feeds-check xcheck
+	@$(SPARES_LAYOUT_MAKE) layout-checks spares-check feeds-check xcheck
 
 spares-cases: spares-layout
-	@$(SPARES_LAYOUT_MAKE) layout-cases spare-check-case xcheck-case reopen-case staging-hold-case
+	@$(SPARES_LAYOUT_MAKE) layout-cases spares-check-case xcheck-case reopen-case staging-hold-case
 
 spares-equivalence: spares-layout
 	@$(SPARES_LAYOUT_MAKE) equivalence EQ_NETLIST=$(SPARES_PNR)/6_final.v
@@ -33,7 +33,7 @@ spares-equivalence: spares-layout
 # Decap taken out for the spares, region by region, against the 1.1 layout
 spares-decap: spares-layout scripts/decap_removed.py
 	@python3 scripts/decap_removed.py --before $(ECO1)/final/$(TOP).def --after $(SPARES)/final/$(TOP).def \
-	  --regions $(SPARES_PNR)/spares_regions.txt --kit $(PDK_ROOT)/asap7 --liberty $(PLATFORM_DIR)/lib/NLDM
+	  --regions $(SPARES_PNR)/spares_regions.txt --netlists $(PDK_ROOT)/asap7/netlist --libs $(PLATFORM_DIR)/lib/NLDM
 
 # Draw the layout with the spares marked, with the open tool
 spares-picture: spares-layout flow/eco1_picture.tcl
