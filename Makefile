@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco1-sources eco1-synth eco1-lef-compare spares-lef-compare signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -164,9 +164,38 @@ spares-lef-compare: eco1-layout spares-layout
 	  echo "spares: the LEF abstract differs from the one of release 1.1"; \
 	fi
 
+# Decap taken out for the spares, region by region, against the 1.1 layout
+spares-decap: spares-layout scripts/decap_removed.py
+	@python3 scripts/decap_removed.py --before $(ECO1)/final/$(TOP).def --after $(SPARES)/final/$(TOP).def \
+	  --regions $(SPARES_PNR)/spares_regions.txt --netlists $(PDK_ROOT)/asap7/netlist --libs $(PLATFORM_DIR)/lib/NLDM
+
+# Routed wire against track capacity by region, for the integration notes
+spares-routing: spares-layout scripts/routing_use.py
+	@python3 scripts/routing_use.py --def $(SPARES)/final/$(TOP).def --tech-lef $(firstword $(KIT_LEFS)) \
+	  --regions $(SPARES_PNR)/spares_regions.txt $(foreach macro,$(MACROS),--macro-lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Cluster table of the integration notes, written from the 1.2 layout
+SPARES_TABLE := doc/spare_clusters.rst
+
+$(SPARES)/spare_clusters.rst: spares-layout scripts/spares_table.py
+	@python3 scripts/spares_table.py --clusters $(SPARES)/pnr/spares_clusters.txt --chains $(SPARES)/pnr/scan_chains.txt \
+	  --def $(SPARES)/final/$(TOP).def --out $@
+
+spares-table-check: $(SPARES)/spare_clusters.rst
+	@if cmp -s $< $(SPARES_TABLE); then \
+	  echo "spares: $(SPARES_TABLE) matches the 1.2 layout"; \
+	else \
+	  diff $< $(SPARES_TABLE) | head -20; \
+	  echo "spares: $(SPARES_TABLE) is out of date, run make spares-table" >&2; \
+	  exit 1; \
+	fi
+
+spares-table: $(SPARES)/spare_clusters.rst
+	cp $< $(SPARES_TABLE)
+
 # Sign-off of release 1.2, the spares on the 1.1 layout, and the own checks on its layout
 # The 1.1 final layout is the frozen check's start.
-signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap
+signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap spares-table-check
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # The lock, design and bench checks of ECO 1 and release 1.2, on the patched copy of the sources

@@ -193,6 +193,10 @@ set cluster_points [concat $cluster_points [cover_with $cover_points $cluster_po
 puts "[llength $cluster_points] clusters planned for the gate cover"
 
 # Clock leaves of each clock, and whether a clock gate stands above them
+# A leaf that a clock gate drives directly is left out: its few sinks hang on
+# a weak output, and in the trial round two spare registers on such a leaf
+# of three sinks delayed its clock enough to take 8 ps from the hold of a
+# scan link into it.
 proc clock_leaves {port} {
   set block [ord::get_db_block]
   set queue [list [list [[$block findBTerm $port] getNet] 0]]
@@ -211,13 +215,14 @@ proc clock_leaves {port} {
         lappend sinks [origin_of $inst]
       }
     }
-    if {[llength $sinks]} { lappend leaves [list $net $port $gated $sinks] }
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
+    if {[llength $sinks] && $driver ne "" && ![regexp {^ICG} [[$driver getMaster] getName]]} { lappend leaves [list $net $port $gated $sinks] }
   }
   return $leaves
 }
 set leaves [concat [clock_leaves clk] [clock_leaves pclk]]
 set ungated [llength [lmap leaf $leaves { if {![lindex $leaf 2]} { set leaf } else continue }]]
-puts "[llength $leaves] clock leaves, $ungated of them with no clock gate above"
+puts "[llength $leaves] clock leaves driven by a buffer, $ungated of them with no clock gate above"
 
 # Sinks already added to each leaf by ECO 1
 set leaf_added {}

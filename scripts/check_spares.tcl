@@ -420,6 +420,49 @@ measure register_pins {
     $count [llength [dict get $register_sites clk]] $on_pclk [llength $problems]] [first_few $problems]
 }
 
+# Spare registers drive only scan inputs, through buffers, so that no function sees them
+# Their D is tied low and their scan enable is low in functional mode, so
+# their state is unobservable there.
+measure register_loads {
+  set problems {}
+  set count 0
+  foreach number $numbers {
+    foreach member {flop_0 flop_1} {
+      if {![dict exists $clusters $number $member]} continue
+      set inst [dict get $clusters $number $member]
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "[$inst getName]/QN is open"
+        continue
+      }
+      set queue [list $net]
+      set scan_inputs 0
+      while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[regexp {^(BUF|HB)} $master]} {
+            set output [[$load findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend queue $output }
+          } elseif {[regexp {^SDFH} $master] && $pin eq "SI"} {
+            incr scan_inputs
+          } else {
+            lappend problems "[$inst getName]/QN drives [$load getName]/$pin"
+          }
+        }
+        if {[llength [$net getBTerms]]} { lappend problems "[$inst getName]/QN reaches port [[lindex [$net getBTerms] 0] getName]" }
+      }
+      if {$scan_inputs != 1} { lappend problems "[$inst getName]/QN reaches $scan_inputs scan inputs" }
+      incr count
+    }
+  }
+  if {!$count} { error "no spare registers found" }
+  list [format "%d spare registers, %d drive anything but one scan input through buffers" $count [llength $problems]] [first_few $problems]
+}
+
 # Every spare input is on its own cluster's tie net, driven by its own tie cell
 measure tie_inputs {
   set problems {}

@@ -171,7 +171,6 @@ except = [
   "u_framer.u_output.frm_data[304]",
   "u_framer.u_output.frm_seq[21]",
   "u_holdback.stage_addr[3]",
-  "u_holdback.stage_cookie[24]",
   "u_holdback.u_ends.g_conn[14].head_end[10]",
   "u_holdback.u_ends.g_conn[178].head_end[17]",
   "u_holdback.u_ends.g_conn[23].known",
@@ -188,11 +187,12 @@ except = [
   "u_pipe.command_conn[2]",
   "u_pipe.command_gen[2]",
   "u_pipe.command_gen[5]",
+  "u_pipe.u_append.held_info[38]",
   "u_pipe.u_append.opener_index[79]",
   "u_pipe.u_fetch.fch_seq[6]",
   "u_pipe.u_fetch.g_entry[3].data[58]",
   "u_pipe.u_flags.pending[75]",
-  "u_pipe.u_lookup.c8_conn[7]",
+  "u_pipe.u_lookup.c8_conn[5]",
   "u_pipe.u_normalizer.c2_cum[1]",
   "u_pipe.u_normalizer.c3_cum[26]",
   "u_pipe.u_scoreboard.c3_word[118]",
@@ -205,9 +205,14 @@ except = [
 reason = "spare_* are the spare clusters of release 1.2, whose registers hang on existing leaves; each listed start flop has its scan input moved to a spare register"
 
 # Goals of the stage's own size
+# The stage adds 71 clusters, 1,226 spare cells with their ties. The trial
+# round added 152 more in repair (149 hold buffers on the new scan links and
+# 3 slew buffers on the scan enable nets that the spare registers joined), so
+# cells added are held to the spares and that allowance with a quarter in
+# hand. No start cell may change its size.
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1416
 
 [[goal]]
 figure = "cells_resized"

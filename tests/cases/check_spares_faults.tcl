@@ -52,3 +52,11 @@ puts "spares fault: [$gate getName]/B left open"
 set gate [$block findInst [spare_name [lindex $numbers 1] xor2_0]]
 $gate setDoNotTouch 0
 puts "spares fault: [$gate getName] has no dont_touch"
+
+# Load one spare register's output with a gate of the function
+set flop [$block findInst [spare_name [lindex [lmap number $numbers { if {[$block findInst [spare_name $number flop_0]] ne "NULL"} { set number } else continue }] 0] flop_1]]
+set load [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] spares_fault_load]
+$load setLocation {*}[$flop getLocation]
+$load setPlacementStatus PLACED
+[$load findITerm A] connect [[$flop findITerm QN] getNet]
+puts "spares fault: [$flop getName]/QN drives [$load getName]/A"
