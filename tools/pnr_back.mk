@@ -166,11 +166,11 @@ spares-check-case: $(PNR_DIR)/6_final.odb scripts/check_spares.tcl $(SPARES_CASE
 	@$(PNR_BACK_ENV) CHECK_FAULTS=$(SPARES_CASE) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares_case.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|  |check_spares|spares fault)' $(PNR_DIR)/6_spares_case.log; \
 	  test $$status -ne 0 || { echo "spares-check-case: the check passed a layout with planted faults" >&2; exit 1; }; \
-	  for item in gate_cover tie_inputs dont_touch; do \
+	  for item in gate_cover tie_inputs dont_touch register_loads; do \
 	    grep -q "^FAIL $$item:" $(PNR_DIR)/6_spares_case.log || { echo "spares-check-case: the check missed the $$item fault" >&2; exit 1; }; \
 	  done; \
-	  test $$(grep -c '^FAIL' $(PNR_DIR)/6_spares_case.log) -eq 3 || { echo "spares-check-case: an item failed that no fault was planted for" >&2; exit 1; }; \
-	  echo "spares-check-case: the check failed the deleted cluster, the open input and the cleared dont_touch, as it should"
+	  test $$(grep -c '^FAIL' $(PNR_DIR)/6_spares_case.log) -eq 4 || { echo "spares-check-case: an item failed that no fault was planted for" >&2; exit 1; }; \
+	  echo "spares-check-case: the check failed the deleted cluster, the open input, the cleared dont_touch and the loaded register, as it should"
 
 # Shift random bits through every scan chain of the final netlist in the simulator
 # The kit models only its RVT cells, so the other flavours are copies under

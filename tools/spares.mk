@@ -30,11 +30,6 @@ spares-cases: spares-layout
 spares-equivalence: spares-layout
 	@$(SPARES_LAYOUT_MAKE) equivalence EQ_NETLIST=$(SPARES_PNR)/6_final.v
 
-# Decap taken out for the spares, region by region, against the 1.1 layout
-spares-decap: spares-layout scripts/decap_removed.py
-	@python3 scripts/decap_removed.py --before $(ECO1)/final/$(TOP).def --after $(SPARES)/final/$(TOP).def \
-	  --regions $(SPARES_PNR)/spares_regions.txt --netlists $(PDK_ROOT)/asap7/netlist --libs $(PLATFORM_DIR)/lib/NLDM
-
 # Draw the layout with the spares marked, with the open tool
 spares-picture: spares-layout flow/eco1_picture.tcl
 	@echo "spares: picture, log in $(SPARES_PNR)/spares_picture.log"
@@ -42,4 +37,4 @@ spares-picture: spares-layout flow/eco1_picture.tcl
 	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/eco1_picture.tcl > $(SPARES_PNR)/spares_picture.log 2>&1 || { tail -30 $(SPARES_PNR)/spares_picture.log; exit 1; }
 	@grep "Marked" $(SPARES_PNR)/spares_picture.log
 
-.PHONY: spares-layout spares-checks spares-cases spares-equivalence spares-decap spares-picture
+.PHONY: spares-layout spares-checks spares-cases spares-equivalence spares-picture
