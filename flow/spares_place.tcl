@@ -373,6 +373,10 @@ for {set round 1} {1} {incr round} {
 }
 
 # Tie every input of the spare gates and the registers' data to the cluster's tie cells
+# The second register's data is tied high. On a gated leaf each register
+# holds its state until the gate enables it, so two registers with the same
+# data would be clones from free start states, and the sign-off command's
+# equivalence check left the second of 31 such pairs undecided.
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} { error "net $name exists already" }
@@ -394,9 +398,8 @@ for {set number 1} {$number <= $cluster_count} {incr number} {
     }
   }
   if {[lindex $cluster_leaves [expr {$number - 1}]] eq ""} continue
-  foreach index {0 1} {
-    [[find_inst [cluster_name $number flop $index]] findITerm D] connect [dict get $tie_nets low]
-  }
+  [[find_inst [cluster_name $number flop 0]] findITerm D] connect [dict get $tie_nets low]
+  [[find_inst [cluster_name $number flop 1]] findITerm D] connect [dict get $tie_nets high]
 }
 
 # Hang the registers on their leaves, with the scan enable of the nearest scan flop

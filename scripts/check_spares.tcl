@@ -421,7 +421,7 @@ measure register_pins {
 }
 
 # Spare registers drive only scan inputs, through buffers, so that no function sees them
-# Their D is tied low and their scan enable is low in functional mode, so
+# Their D is tied and their scan enable is low in functional mode, so
 # their state is unobservable there.
 measure register_loads {
   set problems {}
@@ -500,8 +500,8 @@ measure tie_inputs {
         if {$net eq "NULL"} {
           lappend problems "$label is open"
           incr untied
-        } elseif {[string match flop_* $member] && [$net getName] ne [format spare_%02d_low $number]} {
-          lappend problems "$label is on [$net getName], not on its cluster's low net"
+        } elseif {[string match flop_* $member] && [$net getName] ne [format spare_%02d_%s $number [expr {$member eq "flop_0" ? "low" : "high"}]]} {
+          lappend problems "$label is on [$net getName], not on its cluster's [expr {$member eq "flop_0" ? "low" : "high"}] net"
           incr untied
         } elseif {![dict exists $good_nets [$net getName]]} {
           lappend problems "$label is on [$net getName], not on a tie net that its cluster's tie cell drives"
