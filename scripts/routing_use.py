@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from decap_removed import read_regions, region_of
+
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 TILE = 10.0
 
@@ -27,35 +29,6 @@ def read_pitches(path):
     if missing:
         sys.exit(f"routing_use: no pitch for {' '.join(missing)} in {path}")
     return pitches
-
-
-def read_regions(path):
-    bounds = {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            key, *values = line.split()
-            bounds[key] = [float(value) for value in values]
-    for key, count in (("west_edge", 1), ("banks_top", 1), ("staging_west", 1), ("ring_bottom", 1), ("north_centre", 4)):
-        if len(bounds.get(key, [])) != count:
-            sys.exit(f"routing_use: {path} gives no {key}")
-    return bounds
-
-
-def region_of(bounds, x, y):
-    nx1, ny1, nx2, _ = bounds["north_centre"]
-    if x < bounds["west_edge"][0]:
-        return "west strip"
-    if nx1 <= x <= nx2 and y >= ny1:
-        return "north-centre"
-    if x < bounds["staging_west"][0] and y < bounds["banks_top"][0]:
-        return "south-centre"
-    if x < nx1 and y >= bounds["banks_top"][0]:
-        return "north-west"
-    if x >= bounds["staging_west"][0] and y < bounds["ring_bottom"][0]:
-        return "south-east"
-    return "north-east"
 
 
 def main():
@@ -133,7 +106,7 @@ def main():
         x, y = (tile[0] + 0.5) * TILE, (tile[1] + 0.5) * TILE
         if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in macros):
             continue
-        regions.setdefault(region_of(bounds, x, y), []).append(tile)
+        regions.setdefault(region_of(bounds, x, y).replace("west_strip", "west strip").replace("_", "-"), []).append(tile)
 
     print(f"routing_use: {args.def_file}, {TILE:.0f} um tiles, wire length over the tile's track length")
     print("routing_use: layer pitches " + ", ".join(f"{layer} {pitches[layer]}" for layer in SIGNAL_LAYERS))
