@@ -332,3 +332,98 @@ bit clear the engine acts as release 1.0 (test=directed, ``check_clear``); an
 that events are compared with (test=directed, ``options_write_generation``).
 Resets, scan mode and the ten-cycle bound are unaffected (test=core_reset,
 test=latency, and the scan shift through every chain of the ECO's layout).
+
+Spare cells review
+------------------
+
+The plan of release 1.2, which places spare cells on the routed 1.1 layout,
+was reviewed against the requirements and the 1.1 design by working cases
+through it. The table gives the cases found, the fix now in the design and
+the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One cluster per 1,500 cells puts one or two clusters in the
+       south-centre region, at its density centre. A hold buffer halfway
+       along a 166.6 um record bank pin channel (16 um wide) is then over
+       100 um from any cluster, and the 40 um cover fails. The 84 um table
+       channels fail the same way.
+     - high
+     - Clusters are placed by cover: from the cell nearest the centre of each
+       region's cells, a cluster is added at the worst-covered cell until
+       every cell is within 33 um of a cluster point, which keeps 7 um for
+       the spread of a cluster's cells. The count is what the cover needs.
+     - the spare check in ``make spares-checks`` (worst cell 34.40 um from a
+       whole set; planted case: a deleted cluster leaves a cell 47.74 um
+       away and fails), runs spares_trial and release_1_2 (71 clusters;
+       five or six along each 166.6 um channel, three and four along the
+       84 um ones)
+   * - S2
+     - dont_touch set on a spare register when it is made stops the stage
+       when its clock or scan pins are connected. Set after stitching, it
+       stops hold repair on the new link into the spare's scan input, or
+       leaves that hold miss at FF, where the worst hold is already a scan
+       link at +9.2 ps.
+     - high
+     - dont_touch goes on the spare gates and ties at the end of the repair
+       stage only. The spare registers stay free, and hold repair buffers
+       their links and the successors' scan inputs to a margin of 20 ps.
+     - the spare check (every gate and tie with dont_touch, no register
+       with it; planted case: a cleared dont_touch fails), runs
+       spares_trial and release_1_2 (hold buffers on the new links, worst
+       hold per mode and corner in the run records)
+   * - S3
+     - A spare register stitched between start flops A and B moves B's scan
+       input from A to the spare. The frozen ``logic`` keep allows no new
+       register there, and an ``except`` that names the spares alone does
+       not cover B.
+     - high
+     - A cluster's two registers are stitched next to each other, so each
+       cluster moves one start flop's scan input. ``except`` lists the 45
+       successors by name beside ``spare_*``, with the reason.
+     - the sign-off command's frozen check in runs spares_trial and
+       release_1_2 (logic kept but for the listed names; a first run with
+       ``spare_*`` alone failed on the 45 successors)
+   * - S4
+     - The north-centre region's registers are on ``pclk``. A spare register
+       there on a ``clk`` leaf and chain cannot serve an APB fix: on
+       ``clk`` it makes an unlisted crossing, and re-hung to ``pclk`` it puts
+       a ``pclk`` flop in a ``clk`` chain.
+     - medium
+     - North-centre clusters hang their registers on a ``pclk`` leaf and
+       join the ``pclk`` chain (chain 0, 115 to 119 flops). Each register is
+       covered by a spare register of its own clock, so cluster 69, added in
+       the north-centre box for the ``clk`` registers of ``u_ctrl.u_exec``,
+       is on ``clk``.
+     - the spare check (``pclk`` registers within 35.64 um of a ``pclk``
+       spare register), the scan shift check through chain 0, and the sign-off
+       command's crossings check in runs spares_trial and release_1_2
+   * - S5
+     - A cluster at mid-channel is 60 to 80 um from the nearest leaf's sinks.
+       Hung there, its register draws the leaf wire out against the 60 ps
+       clock transition limit and adds skew. Moved to the leaf, as ECO 1
+       moved its registers, it leaves its cluster.
+     - medium
+     - A cluster gets registers only where a leaf has a sink within 5 um of
+       its point, with at most two more sinks a leaf, ECO 1's tag registers
+       counted, and never on a leaf that a clock gate drives directly. Spare
+       registers have their own cover: every register within 60 um of one.
+     - the spare check (worst ``clk`` register 48.71 um from a spare
+       register), the clock check in ``make spares-checks`` (skew, insertion
+       and transition), runs spares_trial and release_1_2 (registers at most
+       6.10 um from their leaf's nearest sink after legalization)
+
+The review also fixed these smaller points in the plan. The chains of 1.1
+are not within a few flops of each other (1,374 against 1,340), so the bound
+is that no chain ends longer than 1,374 flops. Static IR drop does not depend
+on decap, so the decap capacitance that the spares took is recorded by
+region instead. A tied-off spare clock would leave unclocked registers and
+fail the rule that every flop is on a chain, so every spare register is
+clocked.

@@ -613,6 +613,61 @@ handoff-check-case``, under ``build/handoff/``.
 No model of the block's power grid or current is delivered for the top's IR
 analysis. Take the block's share from the section Power.
 
+Spare cells
+-----------
+
+Release 1.2 has 71 clusters of spare cells for a later fix in metal and
+vias alone (specification, section Release 1.2: spare cells). Every
+standard cell of the block has a whole set of spare gates within 40 um, and
+every register a spare register of its own clock within 60 um, both as
+Manhattan distance between cell origins (runs spares_trial and
+release_1_2).
+
+Each cluster has two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of
+AND2x2, OR2x2, XOR2x1, AOI22x1, OAI21x1 and AO22x1 (LVT), its own TIEHIx1
+and TIELOx1, and in 45 clusters two SDFHx1 scan registers. A cell is named
+``spare_NN_KIND_K``, with NN the cluster number, KIND one of ``inv``,
+``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``aoi22``,
+``oai21``, ``ao22``, ``flop``, ``tiehi`` and ``tielo``, and K the index, so
+an ECO script finds them by pattern. The table gives each cluster's region,
+the box of its cells' origins, its cell count and its registers. A cluster's
+cells lie within a few um of each other.
+
+.. include:: spare_clusters.rst
+
+To use a spare gate:
+
+#. Clear its dont_touch in the ECO session (``$inst setDoNotTouch 0``). The
+   spare gates and tie cells carry dont_touch in the database so that no
+   repair uses, resizes or removes them, and the database refuses to connect
+   or disconnect a pin of a dont_touch cell.
+#. Disconnect the inputs that the fix uses from the cluster's tie net,
+   ``spare_NN_high`` (NAND2, AND2 and AOI22 inputs, and D of ``flop_1``) or
+   ``spare_NN_low`` (every other gate input, and D of ``flop_0``). Leave
+   every unused input on its tie net.
+#. Connect the inputs and the output to the fix's nets, and route them
+   incrementally.
+
+A spare register is already clocked from a leaf of the tree, has the scan
+enable of its nearest scan flop and sits in a scan chain, so a fix connects
+only its D and its QN's functional loads. Keep its scan input and the scan
+link from its QN: the scan chains of 1.2 include every spare register. 32 of
+the 45 register pairs hang on leaves behind a clock gate and are clocked only
+when that gate is enabled, so take one on an ungated leaf for a free-running
+register. The spare registers have no dont_touch.
+
+A metal-only fix keeps the base layers of 1.2, the cells and everything up
+to M1, and may change the signal wires on M2 to M7 and the vias V1 to V6.
+M8 and M9 belong to the top. The wires of the nets that the fix touches are
+routed again, and the incremental router also moves neighbouring wires.
+
+The routing is fullest in the south-east region, over the framer beside the
+staging macros, and around the group comparators between the record banks'
+tops and the coarse index macros (north-west). There the busiest 10 um tiles
+use 33.9% and 34.4% of the M2 to M4 tracks (at 200, 60 um and 110, 180 um),
+against 17.9% at most in the south-centre region (``make spares-routing``,
+run spares_trial). A fix there finds less room beside its spares.
+
 Changes from release 1.0
 ------------------------
 

@@ -1115,10 +1115,11 @@ You run these steps and the ECO's checks with the following targets:
    * - ``make signoff-eco1-lock``
      - the sign-off command's lock, design and bench checks on the patched
        copy, run in CI
-   * - ``make signoff``
+   * - ``make signoff-1.1``
      - the 1.0 layout and views, ``eco1-layout``, ``eco1-checks``,
        ``eco1-cases``, ``eco1-equivalence`` and the comparison of the two
        LEF abstracts, then the sign-off run on the ECO's configuration
+       (``make signoff`` until release 1.2)
    * - ``make signoff-1.0``
      - the sign-off of release 1.0 on its own layout, with its own checks
 
@@ -1151,3 +1152,302 @@ inputs. Its goals bound the size of the ECO:
 The limit on added cells is the 83 cells of the change and the trial round's
 122 repair cells with a quarter in hand (83 + 1.25 x 122 = 235.5, rounded
 up).
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.1 has no spare cells, so a fix found after tape-out would need new
+cells and with them every mask. Release 1.2 places clusters of spare cells on
+the routed 1.1 layout, so that a later fix can be made in metal and vias
+alone, with the base layers of 1.2 kept. The function, the ports, the pins,
+the outline and every cell of 1.1 stay as they are.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Each cluster holds 16 spare cells and its own tie cells. The gates are LVT,
+and the registers are the design's scan flop. The kit has no multiplexer,
+so an AO22 takes its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``inv``
+     - INVx1
+     - 2
+     - low
+   * - ``buf``
+     - BUFx2
+     - 2
+     - low
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - high
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - low
+   * - ``and2``
+     - AND2x2
+     - 1
+     - high
+   * - ``or2``
+     - OR2x2
+     - 1
+     - low
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - low
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - high
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - low
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - low
+   * - ``flop``
+     - SDFHx1
+     - 2, in some clusters
+     - D of ``flop_0`` low, of ``flop_1`` high
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     -
+
+A cell is named ``spare_NN_KIND_K`` (cluster number, kind, index), and the
+tie nets are ``spare_NN_high`` and ``spare_NN_low``. Gates whose inputs are
+ANDed are tied high and the rest low, so that both tie cells drive loads and
+every output sits at a known level. Outputs are left open. The 14 gates of a
+cluster are its whole set.
+
+Note that 69% of the design's gates are RVT and 26% LVT (the flops and the
+port buffers). The spares are LVT, so a spare that replaces an RVT gate is
+faster than it, which helps setup and takes a little from hold.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Clusters are placed by cover, not by density. Every standard cell of the
+block (every placed cell but macros, taps, fill and decap) must have a whole
+set of spare gates within 40 um, the Manhattan distance between cell
+origins. The stage starts one cluster at the cell nearest the centre of the
+cells of each region of the floorplan table, then adds a cluster at the
+worst-covered cell until every cell is within 33 um of a cluster point. The
+7 um kept in hand is the spread of a cluster's cells about its point once
+they are legalized. The regions are found from the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bounds
+   * - west strip
+     - west of the record banks and the scoreboard macros (x below 22.25 um)
+   * - north-centre
+     - the box of the options macro and the ``pclk`` registers (x 126.36 to
+       158.81 um, y above 186.03 um)
+   * - south-centre
+     - below the record banks' top (y below 179.56 um), west of the staging
+       macros (x below 140.40 um)
+   * - north-west
+     - above the record banks' top, west of the north-centre box
+   * - south-east
+     - east of the staging macros' west edge, below the completion rings
+       (y below 133.34 um)
+   * - north-east
+     - the rest: the completion rings and the release logic west of them
+
+The cover needs 71 clusters (run spares_trial). Along each 166.6 um pin
+channel stand five or six clusters (record banks 0 and 1: six, record banks
+2 and 3: five, completion rings: six), and along the 84 um channels of the
+scoreboard and coarse index pairs four and three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - With registers
+     - Standard cells
+   * - west strip
+     - 6
+     - 3
+     - 7,682
+   * - north-west
+     - 12
+     - 9
+     - 20,726
+   * - south-centre
+     - 14
+     - 8
+     - 9,793
+   * - north-east
+     - 17
+     - 8
+     - 21,095
+   * - south-east
+     - 17
+     - 14
+     - 39,789
+   * - north-centre
+     - 5
+     - 3
+     - 9,866
+   * - total
+     - 71
+     - 45
+     - 108,951
+
+The counts are by cluster point, and the cells are those of release 1.1.
+The worst-covered cell of 1.2 is 34.40 um from a whole set. The cluster
+cells go into free sites near their point: the stage removes the fill and
+decap, creates each cluster's cells on a small grid of sites about the
+point, and legalizes them with every start cell locked, so that no cell
+lands on a macro halo, a tap or a blockage. The fill and decap are written
+again afterwards. The 1,226 spare cells took the sites of 515 decap cells,
+2.7 pF of the block's 496 pF (estimate from the kit's netlists, run
+spares_trial).
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+Every flop must be on a scan chain and every clock pin clocked, so the spare
+registers are clocked and chained. Their scan enable is that of the nearest
+scan flop. The first register's D is tied low and the second's high. On a
+gated leaf each register holds its state until the gate enables it, so two
+registers with the same D would be clones from free start states, and in
+the trial round the sign-off command's equivalence check could not decide
+the next state of the second register of 31 such pairs.
+
+* A cluster gets its two registers only where an existing leaf of the clock
+  tree has a sink within 5 um of the cluster point, so that hanging them
+  draws no leaf wire out. A leaf takes at most two more sinks, ECO 1's tag
+  registers counted. A leaf with no clock gate above it is taken first. A
+  leaf that a clock gate drives directly is never taken, since its few sinks
+  hang on the gate's weak output: in the first pass of the trial round two
+  spare registers on such a leaf of three sinks delayed its clock and took
+  8.0 ps at SS and 3.9 ps at FF from the hold of a scan link into it.
+* In the north-centre region the registers hang on a ``pclk`` leaf and join
+  the ``pclk`` chain, elsewhere they hang on ``clk`` and join a ``clk``
+  chain. No chain mixes clocks.
+* Every register has a spare register of its own clock within 60 um. Where
+  the clusters of the gate cover leave a register beyond that, a cluster is
+  added at that register, on its clock. The core side of the command
+  crossing (``u_ctrl.u_exec``, on ``clk``) lies in the north-centre box, so
+  one cluster there (69) was added for it and has ``clk`` registers.
+* A cluster's two registers are stitched next to each other, so that each
+  cluster cuts a chain at one point. A cluster takes the chain link that
+  costs the least wire, with each flop by which a chain is longer than the
+  shortest counted as 4 um, so that the shorter chains fill first. No chain
+  ends longer than 1,374 flops, the longest chain of 1.1.
+
+In run spares_trial, 45 clusters have registers (90 registers): 43 on
+``clk`` and 2 on ``pclk`` (clusters 23 and 71). 32 of the 45 pairs hang on leaves behind a clock
+gate, since only 219 of the 951 leaves driven by a buffer have none above
+them, so such a register is clocked only when that gate is enabled, and in
+scan shift. The worst register is 48.71 um from a ``clk`` spare register, and
+the worst ``pclk`` register 35.64 um from a ``pclk`` one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - 1.1
+     - 1.2
+   * - 0
+     - ``pclk``
+     - 115
+     - 119
+   * - 1
+     - ``clk``
+     - 1,374
+     - 1,374
+   * - 2 to 11, 13 to 15
+     - ``clk``
+     - 1,341
+     - 1,343 to 1,351
+   * - 12
+     - ``clk``
+     - 1,340
+     - 1,350
+
+Each cluster's stitch moves the scan input of one start flop, the one after
+the two spare registers, from its old predecessor to a spare register.
+
+Repair and dont_touch
+~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage leaves free only the spare registers and the 45 start
+flops behind them, and the nets on the registers' scan and enable pins, and
+holds every other cell and net with dont_touch. It repairs slew and the hold
+of the new scan links to ECO 1's margin of 20 ps, which adds buffers on
+those links only, and routes the touched nets again. It then sets
+dont_touch on every spare gate and tie cell, so that no later repair uses,
+resizes or removes one by accident. The spare registers stay free of it,
+because the tree builder and the database refuse to connect or disconnect
+a pin of a dont_touch cell, and a later fix must be able to hang and stitch
+them.
+
+Build and sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make builds 1.0, then ECO 1 on it, then the spare stage on ECO 1's routed
+layout, in ``build/spares``. The spares change no RTL, so release 1.2 is
+proved and simulated against ECO 1's patched sources and synthesized
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make spares-layout``
+     - the 1.0 and ECO 1 layouts, the place and repair stages on ECO 1's
+       layout, and the finished 1.2 layout and its views
+   * - ``make spares-checks``
+     - the layout checks, the spare check, the feed point check and the X
+       check on 1.2
+   * - ``make spares-cases``
+     - the planted cases of those checks, the reopen case and the staging
+       hold case, on 1.2
+   * - ``make spares-equivalence``
+     - equivalence of the routed 1.2 netlist with ECO 1's RTL
+   * - ``make spares-decap``
+     - the decap cells and capacitance that the spares took, by region
+   * - ``make spares-table``
+     - the cluster table of the integration notes, written from the layout
+   * - ``make spares-picture``
+     - a picture of the 1.2 layout with the spares marked
+   * - ``make signoff-spares-lock``
+     - the sign-off command's lock, design and bench checks of 1.2, run in CI
+   * - ``make signoff``
+     - all of the above but the picture, the comparison of the 1.1 and 1.2
+       LEF abstracts and of the cluster table with the layout, then the
+       sign-off run on the 1.2 configuration
+   * - ``make signoff-1.1``, ``make signoff-1.0``
+     - the sign-off of the earlier releases on their own layouts
+
+The spare check measures the gate and register cover, checks that every
+cluster is whole, that every spare input is tied to its own cluster's tie
+net, that every spare register is clocked, enabled and chained, and that
+every spare gate and tie cell has dont_touch and no spare register has it.
+Its planted case deletes the cluster whose loss breaks the gate cover,
+leaves one input open and clears one dont_touch, and the check fails each.
+
+The 1.2 configuration has the limits of releases 1.0 and 1.1. Its frozen
+start is the routed 1.1 layout, and it keeps the ports, the pins, their
+order, the outline, the placement, the clock tree and the logic. Its
+``except`` names the spares and each start flop whose scan input now comes
+from a spare register.
