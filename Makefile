@@ -195,7 +195,7 @@ spares-table: $(SPARES)/spare_clusters.rst
 
 # Sign-off of release 1.2, the spares on the 1.1 layout, and the own checks on its layout
 # The 1.1 final layout is the frozen check's start.
-signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap spares-table-check
+signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap spares-routing spares-table-check
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # The lock, design and bench checks of ECO 1 and release 1.2, on the patched copy of the sources
