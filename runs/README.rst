@@ -9,9 +9,10 @@ sign-off command's worst slack over both modes and all corners, on extracted
 parasitics; overflow is the global router's and DRC the router's own check.
 Area is the design area that the layout reports, macros included.
 ``signoff.csv`` holds the main figures of the latest whole sign-off run of
-each configuration, ``rangiora_rtx`` for release 1.0 and ``rangiora_rtx_eco1``
-for release 1.1. It is written by the sign-off command under ``make signoff
-SIGNOFF_FLAGS=--record`` (``make signoff-1.0`` for release 1.0), and later
+each configuration, ``rangiora_rtx`` for release 1.0, ``rangiora_rtx_eco1``
+for release 1.1 and ``rangiora_rtx_spares`` for release 1.2. It is written by
+the sign-off command under ``make signoff SIGNOFF_FLAGS=--record`` (``make
+signoff-1.1`` and ``make signoff-1.0`` for the earlier releases), and later
 runs compare their figures with it.
 
 .. list-table::
@@ -116,6 +117,25 @@ runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows, and seeds 2 and 3)
      - 46,016
+
+   * - `spares_trial <spares_trial.rst>`_
+     - spare cells on the 1.1 layout, three passes, a whole sign-off on the
+       first and partial ones after
+     - +32.7
+     - 0.0
+     - +8.5 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, seeds 1 and 2 on the first pass)
+     - 46,158
+   * - `release_1_2 <release_1_2.rst>`_
+     - spare cells, whole sign-off with the lock, frozen and goals judged,
+       and the release run on its build (PASS), release 1.2
+     - +32.7
+     - 0.0
+     - +8.5 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, and seeds 1 to 8)
+     - 46,158
 
 Records of runs that did not build a layout:
 

@@ -29,3 +29,18 @@ rangiora_rtx_eco1,setup_slack_ns,0.034278
 rangiora_rtx_eco1,synth_cells,72136
 rangiora_rtx_eco1,timed_endpoints,86750
 rangiora_rtx_eco1,wire_length_um,729381
+rangiora_rtx_spares,bench_ack_interval_cycles,2
+rangiora_rtx_spares,bench_ack_to_fetch_cycles,9
+rangiora_rtx_spares,cell_area_um2,16054
+rangiora_rtx_spares,core_area_um2,77128
+rangiora_rtx_spares,die_area_um2,79552
+rangiora_rtx_spares,excepted_endpoints,704
+rangiora_rtx_spares,exceptions,12
+rangiora_rtx_spares,hold_slack_ns,0.008533
+rangiora_rtx_spares,max_delays_ns,1
+rangiora_rtx_spares,period_ns,1
+rangiora_rtx_spares,power_mw,86.4322
+rangiora_rtx_spares,setup_slack_ns,0.032708
+rangiora_rtx_spares,synth_cells,72136
+rangiora_rtx_spares,timed_endpoints,86930
+rangiora_rtx_spares,wire_length_um,731076

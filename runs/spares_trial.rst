@@ -218,11 +218,11 @@ Worst slack with the grade, in picoseconds, from the sign-off command:
    * - func TT
      - +164.9, +15.8
      - +165.2, +11.6
-     - +165.7, +15.8
+     - +164.1, +15.8
    * - func FF
      - +218.7, +9.2
      - +217.6, +5.3
-     - +217.5, +8.5
+     - +217.7, +8.5
    * - shift SS
      - +758.2, +28.8
      - +758.2, +20.8
