@@ -8,9 +8,10 @@ and completions from the transmit pipeline, asks the host DMA engine for the
 payload of each lost FPDU, and returns the framed FPDUs and the released
 completions to the transmit pipeline. The chip reaches it through an APB
 slave and its scan pins. The block is closed flat on ASAP7 at 1.0 GHz to the
-long-life grade and contains 13 SRAM macros and 108,951 placed cells besides
-fill and taps in release 1.1 (run release_1_1), 205 of them added by ECO 1
-to the 108,746 of release 1.0 (run signoff_1). The behaviour at the ports
+long-life grade and contains 13 SRAM macros and 110,329 placed cells besides
+fill and taps in release 1.2 (run release_1_2): the 108,746 of release 1.0
+(run signoff_1), 205 added by ECO 1 in release 1.1 and 1,378 added with the
+spare cells in release 1.2. The behaviour at the ports
 and registers is in
 the interface specification, and the structure, floorplan and budgets are in
 the block specification. These notes give what you need to place, connect,
@@ -199,11 +200,11 @@ command's IR check again, because the block's drop changes.
      - 0.91% (6.4 mV)
      - 46%
 
-The drop is that of run release_1_1 at the typical corner (0.70 V), with the
-power of the sustained workload, 86.38 mW, of which 68.02 mW are in the SRAM
+The drop is that of run release_1_2 at the typical corner (0.70 V), with the
+power of the sustained workload, 86.43 mW, of which 68.02 mW are in the SRAM
 macros (36.8 mW from their Liberty views and 31.2 mW from the specification's
-macro power). Release 1.0 dropped 0.76% on VDD and 0.91% on VSS at 86.25 mW
-(run signoff_1). The drop of the top's grid down to the feed points adds to
+macro power). Release 1.1 dropped the same at 86.38 mW (run release_1_1),
+and release 1.0 0.76% on VDD and 0.91% on VSS at 86.25 mW (run signoff_1). The drop of the top's grid down to the feed points adds to
 the block's, so the chip's budget must hold both. If the chip's limit is also
 2% per rail, the top's grid may drop 1.20% on VDD and 1.09% on VSS at the
 block.
@@ -232,20 +233,20 @@ clock pins included, and skew is the spread of arrivals over the same pins.
      - 258.4 ps, 165.2 ps
      - 296.6 ps, 186.3 ps
      - 43.7 ps, 24.7 ps
-     - release_1_1
+     - release_1_2
    * - ``pclk``
-     - 96.0 ps, 56.2 ps
+     - 96.1 ps, 56.3 ps
      - 108.5 ps, 62.1 ps
-     - 10.1 ps, 3.4 ps
-     - release_1_1
+     - 8.9 ps, 3.5 ps
+     - release_1_2
 
 Every port budget below counts from the mean arrival. Build the top's tree
 so that the registers that drive and take the block's ports see the clock at
 that mean arrival, which means treating each clock pin of the block as a sink
 whose own insertion delay is the mean arrival at the corner that you balance
-at. Inside the block no port register is further than 13.1 ps (SS) or 8.9 ps
-(FF) from the mean on ``clk``, and 2.8 ps or 2.1 ps on ``pclk`` (the sign-off
-command's clock check, run release_1_1). Sign-off timed the ports with that
+at. Inside the block no port register is further than 13.2 ps (SS) or 8.9 ps
+(FF) from the mean on ``clk``, and 2.8 ps or 2.2 ps on ``pclk`` (the sign-off
+command's clock check, run release_1_2). Sign-off timed the ports with that
 spread included.
 
 Resets
@@ -299,8 +300,8 @@ cycle, because the APB port has no wait states. The last column is what
 remains inside the block at SS with the grade's derates, from the clock period
 less the 30 ps setup uncertainty, the external delay and the derated register
 setup (15 ps) or clock to output (86 ps) of the block specification, section
-Period budget. Runs signoff_1 and release_1_1 met every budget in both modes
-at SS and FF.
+Period budget. Runs signoff_1, release_1_1 and release_1_2 met every budget
+in both modes at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +440,10 @@ Scan
 
 Every flop is on one of 16 chains, and no chain mixes clocks. Both clocks
 shift at 100 MHz (10 ns), and every port has 4 ns of the shift period outside
-the block. The lengths and polarities below are those of the stitched netlist
-of run signoff_2, which the scan shift check passed on every chain.
+the block. The lengths and polarities below are those of release 1.2's
+stitched netlist, spare registers included, on which the scan shift check
+passed every chain (run release_1_2). ``make spares-layout`` writes the
+chain list, with every flop in order, to ``build/spares/pnr/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -451,15 +454,35 @@ of run signoff_2, which the scan shift check passed on every chain.
      - ``scan_out`` against the bit shifted in
    * - 0
      - ``pclk``
-     - 115
+     - 119
      - inverted
-   * - 1 to 11, 13 to 15
+   * - 1
      - ``clk``
-     - 1,341 each
+     - 1,374
+     - equal
+   * - 2, 5 to 9, 13, 15
+     - ``clk``
+     - 1,347 each
+     - inverted
+   * - 3, 14
+     - ``clk``
+     - 1,345 each
+     - inverted
+   * - 4
+     - ``clk``
+     - 1,343
+     - inverted
+   * - 10
+     - ``clk``
+     - 1,351
+     - inverted
+   * - 11
+     - ``clk``
+     - 1,349
      - inverted
    * - 12
      - ``clk``
-     - 1,340
+     - 1,350
      - equal
 
 ``scan_enable`` selects the scan path of every flop and holds every clock
@@ -530,7 +553,7 @@ table is then scaled and shifted, and each check table shifted, so that at
 every one of those points a late delay or a check is never less than graded
 timing, and an early delay never more. ``make handoff-check`` compares every
 table of every arc, rise and fall apart, with graded timing at those points,
-and fails on an optimism above 0.5 ps. In run release_1_1 it compared 41,024
+and fails on an optimism above 0.5 ps. In run release_1_2 it compared 41,024
 points at each corner and found no optimism. The largest pessimism was
 4.52 ps at SS and 4.55 ps at FF, on the setup check of ``ack_reserved[10]``,
 where the model writer's own figure is 4.3 ps below timing, and at most
@@ -549,14 +572,16 @@ graded.
 Hand-off views
 --------------
 
-``make eco1-layout`` writes the views of release 1.1 under
-``build/eco1/handoff/`` from the ECO's final layout, and ``make eco1-checks``
-compares them with that layout and with each other. ``make eco1-cases``
+``make spares-layout`` writes the views of release 1.2 under
+``build/spares/handoff/`` from its final layout, and ``make spares-checks``
+compares them with that layout and with each other. ``make spares-cases``
 gives the check four planted views that it must fail: a fast model with slow
 delays, a slow model graded 2 ps short, a fast SPEF cut short and an
 abstract with shapes on M8. All three run in ``make signoff``. For release
-1.0 the same steps are ``make handoff``, ``make handoff-check`` and ``make
-handoff-check-case``, under ``build/handoff/``.
+1.1 the same steps are ``make eco1-layout``, ``make eco1-checks`` and ``make
+eco1-cases``, under ``build/eco1/handoff/``, and for release 1.0 ``make
+handoff``, ``make handoff-check`` and ``make handoff-check-case``, under
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +598,7 @@ handoff-check-case``, under ``build/handoff/``.
        black boxes
      - ``make handoff``
      - ``make handoff-check``, top cell and extent against the die
-     - release_1_1
+     - release_1_2
    * - LEF abstract
      - ``rangiora_rtx.lef``
      - outline, signal pins, M7 supply pins, obstructions on M1 to M7
@@ -581,20 +606,20 @@ handoff-check-case``, under ``build/handoff/``.
      - ``make handoff-check``, size and pins against the layout, no shape
        above M7, obstructions on every layer that the layout uses, supply
        pins on the M7 straps
-     - release_1_1
+     - release_1_2
    * - Liberty timing model
      - ``rangiora_rtx_slow.lib``, ``rangiora_rtx_fast.lib``
      - graded port timing at SS and FF, as in the section Timing model
      - ``make handoff``
      - ``make handoff-check``, pins against the layout, every arc against
        graded timing, the fast model faster than the slow one
-     - release_1_1
+     - release_1_2
    * - Netlist
      - ``rangiora_rtx.v``
      - Verilog of the routed block with the scan chains stitched
      - ``make handoff``
      - ``make handoff-check``, ports against the layout
-     - release_1_1
+     - release_1_2
    * - SPEF
      - ``rangiora_rtx_slow.spef``, ``rangiora_rtx_fast.spef``
      - extracted parasitics, the same at both corners because the kit has
@@ -602,13 +627,13 @@ handoff-check-case``, under ``build/handoff/``.
      - ``make handoff``
      - ``make handoff-check``, design name, corner, units, and every net of
        the layout with its end
-     - release_1_1
+     - release_1_2
    * - SDC
      - ``rangiora_rtx_func.sdc``, ``rangiora_rtx_shift.sdc``
      - the constraints that the block was closed with, one file per mode
      - ``make handoff``
      - ``make handoff-check``, both clocks defined
-     - release_1_1
+     - release_1_2
 
 No model of the block's power grid or current is delivered for the top's IR
 analysis. Take the block's share from the section Power.
@@ -668,6 +693,49 @@ use 33.9% and 34.4% of the M2 to M4 tracks (at 200, 60 um and 110, 180 um),
 against 17.9% at most in the south-centre region (``make spares-routing``,
 run spares_trial). A fix there finds less room beside its spares.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is the routed layout of release 1.1 with the spare cells added
+(section Spare cells). The function, the outline, the pins and their order,
+the supply straps and the place of every cell of release 1.1 are unchanged,
+so a floorplan and a power grid made for 1.1 take 1.2 as they are. The views
+differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - LEF abstract
+     - none: the file is byte for byte the one of release 1.1, and of 1.0
+   * - GDS
+     - the spare cells and their hold buffers in sites that held fill and
+       decap, and the wires of the nets that the stage rerouted
+   * - Netlist
+     - the spare cells, their tie nets, and the spare registers in the scan
+       chains
+   * - Liberty
+     - the same arcs; the figures move with the timing of the rerouted
+       nets
+   * - SPEF
+     - the tie nets, the scan links and the rerouted nets
+   * - SDC
+     - the same constraints
+
+The spare registers lengthen 15 of the 16 scan chains (section Spare cells;
+chain 1 stays at 1,374 flops), so a test program written for 1.1 needs the
+new chain list, which ``make spares-layout`` writes to
+``build/spares/pnr/scan_chains.txt``. The views of release 1.2 are under
+``build/spares/handoff``.
+
+To build an earlier release instead, check out the same commit: ``make
+eco1-layout`` builds release 1.1 (its views under ``build/eco1/handoff``)
+and ``make signoff-1.1`` signs it off, and ``make final handoff`` builds
+release 1.0 (views under ``build/handoff``) and ``make signoff-1.0`` signs
+it off. ``make signoff`` builds all three, since each release starts from
+the routed layout of the one before, and signs off release 1.2.
+
 Changes from release 1.0
 ------------------------
 
@@ -703,11 +771,6 @@ Scan chain 1 is 33 flops longer than in release 1.0 (1,374 flops), so a
 test program written for 1.0 needs the new chain list, which ``make
 eco1-layout`` writes to ``build/eco1/pnr/scan_chains.txt``.
 
-To build release 1.0 instead, check out the same commit and run ``make
-final handoff`` (its layout and views go to ``build/final`` and
-``build/handoff``) and ``make signoff-1.0`` for its sign-off. ``make
-signoff`` builds both, since the ECO starts from the 1.0 layout, and signs
-off release 1.1. The views of release 1.1 are under ``build/eco1/handoff``.
 
 Weaknesses and open items
 -------------------------
@@ -727,14 +790,15 @@ Weaknesses and open items
   again. The receiver discards the copy.
 - The payload staging buffer relies on the SRAM macros holding their read
   data while idle, as the section SRAM macros states.
-- DRC ran on 168 of the die's 837 windows in each draw: on release 1.1's
-  layout seed 1 in run release_1_1 and seeds 2 and 3 on the same layout in
-  the project's own build folder (the final DEF has the same MD5 sum), and
-  on release 1.0's layout seeds 1 to 8 (runs signoff_1 and signoff_3), all
-  clean. The report gives the number of windows and not which
-  ones, so how far the draws overlap is not known, and some windows may not
-  have been checked. The 80,394 markers in rules that stock blocks break too
-  were not judged.
+- DRC ran on 168 of the die's 837 windows in each draw: on release 1.2's
+  layout the default draw in run release_1_2 and seeds 1 to 8 on the same
+  layout in the project's own build folder (the final DEF has the same MD5
+  sum), on release 1.1's layout three draws (run release_1_1), and on
+  release 1.0's layout eight (runs signoff_1 and signoff_3), all clean. The
+  report gives the number of windows and not which ones, so how far the
+  draws overlap is not known, and some windows may not have been checked.
+  The 80,964 markers of release 1.2's default draw in rules that stock blocks
+  break too were not judged.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins, extracted no device and took the SRAM macros as their LEF pins.
 - The kit has no antenna rules, so the sign-off command's antenna check did
@@ -744,8 +808,17 @@ Weaknesses and open items
   the Liberty figures plus the specification's macro power.
 - At the corners of each arc's table the timing model is never faster than
   graded timing, and slower by at most 4.52 ps at SS and 4.55 ps at FF (run
-  release_1_1). Inside the tables only two points at SS were probed.
-- The RTL check proved all but 252 of 62,994 compare points, which rest on
-  20,000 random cycles (CRC state bits in the framer, run release_1_1).
+  release_1_2). Inside the tables only two points at SS were probed.
+- The RTL check proved all but 246 of 63,029 compare points, which rest on
+  20,000 random cycles (CRC state bits in the framer, run release_1_2).
 - No test patterns or fault coverage come with the block. Only the shift
   through every chain was simulated.
+- The spare gates are not tested until a fix uses them: their outputs are
+  open, so no scan test reaches them. The spare registers are in the scan
+  chains and shift with them.
+- 32 of the 45 spare register pairs hang on leaves behind a clock gate,
+  since only 219 of the tree's leaves have none above them. A fix that
+  needs a free-running register takes one of the other 13 pairs, which may
+  be farther than 60 um from the logic it joins.
+- The spares are LVT, while 69% of the design's gates are RVT, so a spare
+  that replaces a gate is faster than it, and its hold needs checking.

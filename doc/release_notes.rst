@@ -1,6 +1,195 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rangiora_rtx`` is commit 3a0d889. It is release 1.1 with 71
+clusters of spare cells placed on its routed layout, for a later fix in
+metal and vias alone (specification, section Release 1.2: spare cells). The
+function, the ports, the pins, the outline and every cell of 1.1 are
+unchanged, and no RTL changed. The spares are built by a scripted stage on
+ECO 1's routed layout, and ``make signoff`` builds 1.0, 1.1 and 1.2 from a
+clean checkout.
+
+The release was signed off by run release_1_2 (``runs/release_1_2.rst``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the
+release commit beside the project's folder, and then ``signoff run
+signoff/rangiora_rtx_spares.toml --release`` ran on the same build. Both
+gave SIGNOFF PASS. The first passed 29 checks with the lock, the
+frozen layout and the goals judged, and wrote the recorded figures of
+``rangiora_rtx_spares``. The release run passed 30 checks, the
+recorded figures compared among them, and found nothing open.
+
+Worst slack of run release_1_2, with the grade, in ps, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 1.2
+     - Hold, 1.2
+     - Setup, 1.1
+     - Hold, 1.1
+   * - func
+     - SS
+     - +32.7
+     - +28.7
+     - +34.3
+     - +28.8
+   * - func
+     - TT
+     - +164.1
+     - +15.8
+     - +164.9
+     - +15.8
+   * - func
+     - FF
+     - +217.7
+     - +8.5
+     - +218.7
+     - +9.2
+   * - shift
+     - SS
+     - +758.2
+     - +28.7
+     - +758.2
+     - +28.8
+   * - shift
+     - TT
+     - +843.7
+     - +15.8
+     - +843.7
+     - +15.8
+   * - shift
+     - FF
+     - +885.7
+     - +8.5
+     - +885.7
+     - +9.2
+
+Setup moved by at most 1.6 ps and hold by at most 0.7 ps. The worst hold at
+SS and FF is now a scan link in the framer's MPA block, 0.7 ps below 1.1's
+worst, which was a scan link of the head group table. The trial round's
+first pass had moved hold by 8.0 ps through a clock leaf that a clock gate
+drives directly, and such leaves take no spare registers since
+(run spares_trial).
+
+Frozen figures and goals (frozen check, start the routed 1.1 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.2
+   * - Cells added
+     - at most 1,416 (the 1,226 spare cells and ties and the trial round's
+       152 of repair, with a quarter in hand)
+     - 1,378
+   * - Cells removed, resized, moved
+     - none (placement keep, and resized at most 0)
+     - 0, 0, 0
+   * - Nets rerouted
+     - recorded
+     - 593
+   * - Ports, pins, pin order, outline, placement, clock tree, logic
+     - kept; ``except`` names the spares and the 45 start flops whose scan
+       input moved to a spare register
+     - kept
+
+Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release_1_1)
+     - Release 1.2 (release_1_2)
+   * - Checks passed, recording run and release run
+     - 29, 30
+     - 29, 30
+   * - Instances after synthesis (sign-off's count)
+     - 72,136
+     - 72,136 (the same netlist, ECO 1's)
+   * - Placed cells besides fill and taps
+     - 108,951
+     - 110,329
+   * - Cell area
+     - 15,911 um²
+     - 16,054 um²
+   * - Wire length
+     - 729,381 um
+     - 731,076 um
+   * - Die area
+     - 79,552 um²
+     - 79,552 um²
+   * - Timed endpoints
+     - 86,750
+     - 86,930
+   * - ``clk`` skew and insertion at SS (own check)
+     - 43.7 ps, 296.6 ps
+     - 43.7 ps, 296.6 ps
+   * - SLVT share
+     - 4.98%
+     - 4.92%
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 0.80%, 0.91%
+   * - Power on the sustained workload, TT
+     - 86.38 mW
+     - 86.43 mW
+   * - Coverage, lines and branches
+     - 99.46%, 97.09%
+     - 99.46%, 97.09%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 4.52 ps, 4.55 ps
+     - 4.52 ps, 4.55 ps
+   * - RTL check points on random cycles
+     - 252 of 62,994
+     - 246 of 63,029
+   * - Scan chains
+     - 16, chain 1 at 1,374 flops
+     - 16, chain 1 at 1,374 flops, the others but chain 0 at 1,343 to 1,351
+   * - Spare clusters, spare cells
+     - none
+     - 71, 1,226
+   * - DRC markers in rules that stock blocks break (not judged)
+     - 80,568
+     - 80,964
+
+The limits are those of releases 1.0 and 1.1
+(``signoff/rangiora_rtx_spares.limits.toml`` has the same figures as
+``signoff/rangiora_rtx_eco1.limits.toml``).
+
+The hand-off views are built from the 1.2 layout by ``make spares-layout``
+under ``build/spares/handoff/`` and checked by ``make spares-checks``. The LEF
+abstract equals release 1.1's byte for byte. The netlist has the spare cells
+and the spare registers in the scan chains, 15 of which are longer, none
+beyond 1,374 flops. The integration notes, sections Spare cells and Changes
+from release 1.1, give the cluster table, how to use a spare, the views'
+changes and how to build releases 1.1 and 1.0.
+
+Weaknesses and open items of release 1.2 are those of release 1.1 below, with
+the testbench's credit phases fixed (run seeds_3: every random and sameconn
+phase at 28 FPDUs, seeds 1 to 200 of both tests passing on the 1.0 RTL and
+on ECO 1), and these:
+
+- The spare gates are not tested until a fix uses them. The spare
+  registers shift with the scan chains.
+- 32 of the 45 spare register pairs hang on leaves behind a clock gate.
+- The spares are LVT, while most of the design's gates are RVT.
+- The decap capacitance that the spares took (2.7 pF of 496 pF) is an
+  estimate from the kit's netlists.
+- DRC of the 1.2 layout ran with the default draw in both runs of
+  release_1_2, and with seeds 1 to 8 on the same layout in the project's own
+  build folder, all clean, each on 168 of 837 windows. The union of the
+  draws is not known.
+
 Release 1.1
 -----------
 

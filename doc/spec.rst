@@ -1393,7 +1393,9 @@ The repair stage leaves free only the spare registers and the 45 start
 flops behind them, and the nets on the registers' scan and enable pins, and
 holds every other cell and net with dont_touch. It repairs slew and the hold
 of the new scan links to ECO 1's margin of 20 ps, which adds buffers on
-those links only, and routes the touched nets again. It then sets
+those links only, and routes the touched nets again. In runs spares_trial
+and release_1_2 it added 149 hold buffers on the scan links and 3 slew
+buffers on scan enable nets that the spare registers joined. It then sets
 dont_touch on every spare gate and tie cell, so that no later repair uses,
 resizes or removes one by accident. The spare registers stay free of it,
 because the tree builder and the database refuse to connect or disconnect
