@@ -309,6 +309,29 @@ The default draw's marker count differs from seed 1's, so the default is a
 draw of its own. Which windows each draw took is not reported, so the union
 of the nine draws is not known.
 
+Release 1.1 on the same commit
+------------------------------
+
+``make signoff-1.1`` ran in the release checkout's build folder after the
+release run, with 8 jobs and nothing else running. It built nothing new,
+since the 1.1 layout there has the same MD5 sum as release 1.1's, ran the
+project's own checks and planted cases on the 1.1 layout and the
+equivalence proof (EQUIVALENT), and then the sign-off command on
+``signoff/rangiora_rtx_eco1.toml`` with the testbench of this commit. It
+took 46 minutes and ended::
+
+    PASS  frozen       7 of 7 items passed, 204 s
+    PASS  goals        5 of 5 items passed, 0 s
+            note: nets_rerouted = 299, with no bound
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rangiora_rtx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+so release 1.1's recorded figures hold with the testbench whose phases keep
+the 28-FPDU credit. ``make signoff-1.0`` was not run in full this time: the
+release build's 1.0 layout has the same MD5 sum as release 1.0's, and CI ran
+the lock, design, bench, coverage and mutant checks of the 1.0
+configuration on this commit.
+
 Not checked
 -----------
 
