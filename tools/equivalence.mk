@@ -1,7 +1,9 @@
 # Equivalence with eqcheck
 
-# The layout's make include sets EQ_NETLIST to the last netlist of its flow
+# The layout's make include sets EQ_NETLIST to the last netlist of its flow,
+# and an ECO made with spare registers names their RTL registers in EQ_REGISTER_MAP
 EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_REGISTER_MAP ?=
 EQ_DIR := $(BUILD)/eqcheck
 
 # Layout repair also places RVT cells, so the proof reads every flavour
@@ -22,6 +24,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@grep -E "^(x|z|undriven|latch|full_case|parallel_case) " $(EQ_DIR)/in/ref.findings || true
 	@echo "eqcheck: taking scan_out off $(EQ_NETLIST)"
 	tclsh tools/remove_port.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	$(if $(EQ_REGISTER_MAP),tclsh tools/rename_registers.tcl $(EQ_DIR)/in/net.v $(SYNTH_NETLIST) $(EQ_REGISTER_MAP))
 	cp $(EQ_LIBS) $(EQ_DIR)/in/lib/
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	{ cat tools/eqcheck.yaml; \

@@ -159,11 +159,11 @@ slvt-check-case: $(PNR_DIR)/6_final.odb scripts/check_slvt.tcl $(SLVT_CASE)
 SPARES_CASE := tests/cases/check_spares_faults.tcl
 
 spares-check: $(PNR_DIR)/6_final.odb scripts/check_spares.tcl
-	@$(PNR_BACK_ENV) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares.log 2>&1; status=$$?; \
+	@$(PNR_BACK_ENV) $(if $(SPARES_PENDING_PREFIX),SPARES_PENDING_PREFIX=$(SPARES_PENDING_PREFIX)) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|  |check_spares)' $(PNR_DIR)/6_spares.log; exit $$status
 
 spares-check-case: $(PNR_DIR)/6_final.odb scripts/check_spares.tcl $(SPARES_CASE)
-	@$(PNR_BACK_ENV) CHECK_FAULTS=$(SPARES_CASE) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares_case.log 2>&1; status=$$?; \
+	@$(PNR_BACK_ENV) $(if $(SPARES_PENDING_PREFIX),SPARES_PENDING_PREFIX=$(SPARES_PENDING_PREFIX)) CHECK_FAULTS=$(SPARES_CASE) $(PNR) -exit scripts/check_spares.tcl > $(PNR_DIR)/6_spares_case.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|  |check_spares|spares fault)' $(PNR_DIR)/6_spares_case.log; \
 	  test $$status -ne 0 || { echo "spares-check-case: the check passed a layout with planted faults" >&2; exit 1; }; \
 	  for item in gate_cover tie_inputs dont_touch register_loads; do \
