@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -59,15 +59,26 @@ SPARES_CONFIG := signoff/$(TOP)_spares.toml
 SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES) SIM_ROOT=$(ECO1)/ RTL_INCLUDE=$(ECO1)/rtl \
   RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))" SYNTH_DIR=$(ECO1)/synth
 
+# Release 1.3: ECO 2, the completion overrun flag, made with the 1.2 spare cells
+# The ECO's sources are ECO 1's copy with eco/eco2.patch applied after it,
+# synthesized on their own for the equivalence proofs, and its layout is a
+# metal-only stage on the routed 1.2 layout.
+ECO2 := $(BUILD)/eco2
+ECO2_CONFIG := signoff/$(TOP)_eco2.toml
+ECO2_INPUTS := $(ECO1_INPUTS) eco/eco2.patch
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) SIM_ROOT=$(ECO2)/ RTL_INCLUDE=$(ECO2)/rtl \
+  RTL_FILES="$(addprefix $(ECO2)/,$(RTL_FILES))"
+
 # Tool steps
 # The equivalence include comes after the layout's, which may name a later
 # netlist for it to prove, and the ECO's include after both, whose stages it
 # reads, and the spares' include after the ECO's.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk tools/eco2.mk,$(wildcard tools/*.mk))
 include tools/equivalence.mk
 include tools/eco1.mk
 include tools/spares.mk
+include tools/eco2.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -132,6 +143,25 @@ $(ECO1)/design.json: $(ECO1)/inputs.sha256
 
 eco1-sources: $(ECO1)/design.json
 
+$(ECO2)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO2_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: inputs changed"; fi
+
+$(ECO2)/design.json: $(ECO2)/inputs.sha256
+	@rm -rf $(ECO2)/rtl $(ECO2)/model $(ECO2)/tb
+	@cp -r rtl model tb $(ECO2)/
+	@patch -s -p1 -d $(ECO2) < eco/eco1.patch
+	@patch -s -p1 -d $(ECO2) < eco/eco2.patch
+	@jq --arg dir $(ECO2)/ '.files |= map($$dir + .) | .inc |= map($$dir + .) | .model = $$dir + .model | .bench.files |= map($$dir + .) | .bench.inc |= map($$dir + .)' \
+	  design.json > $@
+	@echo "eco2: patched sources in $(ECO2)"
+
+eco2-sources: $(ECO2)/design.json
+
+eco2-synth: $(ECO2)/design.json
+	@$(ECO2_MAKE) $(ECO2)/synth/$(TOP).v
+
 eco1-synth: $(ECO1)/design.json
 	@$(ECO1_MAKE) $(ECO1)/synth/$(TOP).v
 
@@ -195,8 +225,8 @@ spares-table: $(SPARES)/spare_clusters.rst
 
 # Sign-off of release 1.2, the spares on the 1.1 layout, and the own checks on its layout
 # The 1.1 final layout is the frozen check's start.
-signoff: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap spares-routing spares-table-check
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+signoff-1.2: final handoff eco1-layout spares-layout spares-checks spares-cases spares-equivalence spares-lef-compare spares-decap spares-routing spares-table-check
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1.2
 
 # The lock, design and bench checks of ECO 1 and release 1.2, on the patched copy of the sources
 signoff-eco1-lock: eco1-sources
@@ -205,5 +235,46 @@ signoff-eco1-lock: eco1-sources
 signoff-spares-lock: eco1-sources
 	signoff run $(SPARES_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_spares_lock
 
+# Compare the abstract of release 1.3 with the one of release 1.2
+eco2-lef-compare: spares-layout eco2-layout
+	@if cmp -s $(SPARES)/handoff/$(TOP).lef $(ECO2)/handoff/$(TOP).lef; then \
+	  echo "eco2: the LEF abstract equals the one of release 1.2"; \
+	else \
+	  diff $(SPARES)/handoff/$(TOP).lef $(ECO2)/handoff/$(TOP).lef | head -20; \
+	  echo "eco2: the LEF abstract differs from the one of release 1.2"; \
+	fi
+
+# Mask list: the layers that differ between the 1.2 and 1.3 GDS, with their XOR area
+# A metal-only change may touch V1 to V6 and M2 to M7; a difference on a
+# layer below M2 fails, and so does one on any layer outside that range.
+MASK_ARGS = --top $(TOP) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads 4 \
+  --allowed V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7 \
+  --base well,fin,Gate,Dummy,GCut,Active,Nselect,Pselect,LIG,LISD,V0,M1,SDT,SLVT,LVT,SRAMDRC,SRAMVT,P_SUB
+
+eco2-masks: spares-layout eco2-layout scripts/mask_list.py
+	@mkdir -p $(ECO2)/masks
+	@$(PYTHON_EXE) scripts/mask_list.py --before $(SPARES)/final/$(TOP).gds --after $(ECO2)/final/$(TOP).gds \
+	  $(MASK_ARGS) --out $(ECO2)/masks/mask_list.txt
+
+# The mask list fails a copy of the 1.3 GDS with one cell moved by a site
+eco2-masks-case: spares-layout eco2-layout scripts/mask_list.py tests/cases/mask_list_move.py
+	@mkdir -p $(ECO2)/masks
+	@$(PYTHON_EXE) tests/cases/mask_list_move.py $(ECO2)/final/$(TOP).gds $(TOP) $(ECO2)/masks/moved.gds
+	@if $(PYTHON_EXE) scripts/mask_list.py --before $(SPARES)/final/$(TOP).gds --after $(ECO2)/masks/moved.gds \
+	    $(MASK_ARGS) --out $(ECO2)/masks/moved_list.txt > $(ECO2)/masks/moved.log 2>&1; then \
+	  cat $(ECO2)/masks/moved.log; echo "eco2-masks-case: the mask list passed a moved cell" >&2; exit 1; \
+	fi
+	@grep "FAIL" $(ECO2)/masks/moved.log | head -5
+	@grep -q "a layer below M2" $(ECO2)/masks/moved.log || { echo "eco2-masks-case: the mask list failed, but not on a base layer" >&2; exit 1; }
+	@echo "eco2-masks-case: the mask list failed the moved cell on the base layers, as it should"
+
+# Sign-off of release 1.3, ECO 2 on the 1.2 layout, and the own checks on its layout
+# The 1.2 final layout is the frozen check's start.
+signoff: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco2-cases eco2-equivalence eco2-lef-compare eco2-masks eco2-masks-case
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+signoff-eco2-lock: eco2-sources
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2_lock
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock place pnr-check-case equivalence signoff-early

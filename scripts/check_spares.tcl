@@ -22,6 +22,8 @@ set tie_kinds {tiehi {TIEHIx1 H high} tielo {TIELOx1 L low}}
 set flop_prefix SDFHx1
 set register_pins {CLK SE SI}
 
+source scripts/spare_cover.tcl
+
 proc set_members {} {
   set members {}
   foreach {kind count prefix} $::gate_kinds {
@@ -52,65 +54,6 @@ proc standard_cells {} {
     lappend cells $inst
   }
   return $cells
-}
-
-# Least of x+y, x-y, -x+y and -x-y over a group of points
-proc corner_sums {points} {
-  set sums {1e30 1e30 1e30 1e30}
-  foreach point $points {
-    lassign $point x y
-    set sums [lmap sum $sums value [list [expr {$x + $y}] [expr {$x - $y}] [expr {-$x + $y}] [expr {-$x - $y}]] {
-      expr {min($sum, $value)}
-    }]
-  }
-  return $sums
-}
-
-# Distance from each point to its nearest site, a site being a group of cells
-# The distance to a site is its farthest cell's, the largest of the four
-# corner terms. Points are binned on a grid, and a site is tried for a bin's
-# points only when its least distance to the bin is below the smallest
-# farthest distance of any site, so the result is exact.
-proc nearest_sites {points sites} {
-  global grid_pitch
-  set bins {}
-  set index 0
-  foreach point $points {
-    lassign $point label x y
-    dict lappend bins [list [expr {int(floor($x / $grid_pitch))}] [expr {int(floor($y / $grid_pitch))}]] $index
-    incr index
-  }
-  set nearest [lrepeat [llength $points] {}]
-  dict for {bin members} $bins {
-    lassign $bin column row
-    set x0 [expr {$column * $grid_pitch}]
-    set y0 [expr {$row * $grid_pitch}]
-    set x1 [expr {$x0 + $grid_pitch}]
-    set y1 [expr {$y0 + $grid_pitch}]
-    set bound 1e30
-    set lows {}
-    foreach site $sites {
-      lassign $site label pp pm mp mm
-      set bound [expr {min($bound, max($x1 + $y1 - $pp, $x1 - $y0 - $pm, -$x0 + $y1 - $mp, -$x0 - $y0 - $mm))}]
-      lappend lows [expr {max($x0 + $y0 - $pp, $x0 - $y1 - $pm, -$x1 + $y0 - $mp, -$x1 - $y1 - $mm)}]
-    }
-    set candidates [lmap site $sites low $lows { if {$low <= $bound} { set site } else continue }]
-    foreach index $members {
-      lassign [lindex $points $index] label x y
-      set best 1e30
-      set best_site ""
-      foreach site $candidates {
-        lassign $site site_label pp pm mp mm
-        set distance [expr {max($x + $y - $pp, $x - $y - $pm, -$x + $y - $mp, -$x - $y - $mm)}]
-        if {$distance < $best} {
-          set best $distance
-          set best_site $site_label
-        }
-      }
-      lset nearest $index [list $best $best_site]
-    }
-  }
-  return $nearest
 }
 
 # Worst cover of a group of points, and the points beyond the limit, worst first
@@ -222,10 +165,35 @@ proc read_regions {file} {
   }
 }
 
+# Misses that signoff/pending lists for this layout, under keys of the form PREFIX_ITEM
+# An item whose row is listed prints as LISTED and does not fail the check,
+# and a listed row whose item passes fails it, so that the list stays true.
+set listed_misses {}
+set listed_seen {}
+if {[info exists ::env(SPARES_PENDING_PREFIX)] && [file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    set key [lindex [string trim $line] 0]
+    if {[string match $::env(SPARES_PENDING_PREFIX)_* $key]} { dict set listed_misses $key [string trim [string range [string trim $line] [string length $key] end]] }
+  }
+  close $channel
+}
+
+proc pending_key {name} {
+  if {![info exists ::env(SPARES_PENDING_PREFIX)]} { return "" }
+  string cat $::env(SPARES_PENDING_PREFIX) _ [string map {/ _} $name]
+}
+
 # Print an item's result with its figure, and count the failures
 proc report {name figure problems} {
-  global failures
-  if {[llength $problems]} {
+  global failures listed_misses listed_seen
+  set key [pending_key $name]
+  if {[llength $problems] && [dict exists $listed_misses $key]} {
+    dict set listed_seen $key 1
+    puts "LISTED $name: $figure"
+    puts "  listed in signoff/pending as $key: [dict get $listed_misses $key]"
+    foreach problem $problems { puts "  $problem" }
+  } elseif {[llength $problems]} {
     incr failures
     puts "FAIL $name: $figure"
     foreach problem $problems { puts "  $problem" }
@@ -288,6 +256,34 @@ foreach inst [standard_cells] {
 set numbers [lsort -integer [dict keys $clusters]]
 puts "check_spares: [llength $cover_points] placed standard cells, [dict size $clusters] clusters of spare cells"
 
+# Spares in use: a gate whose output has a load or whose input left its
+# cluster's ties, and a register whose D left its tie. Tie cells stay ties.
+proc tie_net_of {number net} {
+  expr {$net ne "NULL" && [$net getName] in [list [format spare_%02d_high $number] [format spare_%02d_low $number]]}
+}
+set used_spares {}
+set used_clusters {}
+foreach number $numbers {
+  dict for {member inst} [dict get $clusters $number] {
+    if {[string match tie* $member]} continue
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[string match flop_* $member] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]]} { set in_use 1 }
+      } elseif {[$iterm isInputSignal] && (![string match flop_* $member] || [[$iterm getMTerm] getName] eq "D")} {
+        if {![tie_net_of $number $net]} { set in_use 1 }
+      }
+    }
+    if {$in_use} {
+      dict set used_spares [$inst getName] 1
+      if {![string match flop_* $member]} { dict set used_clusters $number 1 }
+    }
+  }
+}
+puts "check_spares: [dict size $used_spares] spare cells in use[expr {[dict size $used_spares] ? ": [join [lsort [dict keys $used_spares]] {, }]" : ""}]"
+
 # Cluster count
 measure clusters {
   if {![llength $numbers]} { error "the layout has no spare cells" }
@@ -342,7 +338,8 @@ measure whole_clusters {
     }
     if {[llength $problems] == $before} { incr whole }
   }
-  list "$whole of [llength $numbers] clusters whole" [first_few $problems]
+  set in_use [lsort -integer [dict keys $used_clusters]]
+  list "$whole of [llength $numbers] clusters whole, [llength $in_use] with gates in use[expr {[llength $in_use] ? " ([join $in_use {, }])" : ""}]" [first_few $problems]
 }
 
 # Sites of the whole sets of gates and of the spare registers of each clock
@@ -359,7 +356,7 @@ foreach number $numbers {
     if {![$inst isPlaced] || ![string match ${prefix}* [[$inst getMaster] getName]]} break
     lappend points [origin_of $inst]
   }
-  if {[llength $points] == [llength [set_members]]} {
+  if {[llength $points] == [llength [set_members]] && ![dict exists $used_clusters $number]} {
     lappend gate_sites [list "cluster $number" {*}[corner_sums $points]]
   }
   foreach member {flop_0 flop_1} {
@@ -367,7 +364,7 @@ foreach number $numbers {
     set inst [dict get $cells $member]
     set port [clock_port_of [$inst findITerm CLK]]
     dict set register_ports [$inst getName] $port
-    if {$port in {clk pclk} && [$inst isPlaced] && [string match ${flop_prefix}* [[$inst getMaster] getName]]} {
+    if {$port in {clk pclk} && [$inst isPlaced] && [string match ${flop_prefix}* [[$inst getMaster] getName]] && ![dict exists $used_spares [$inst getName]]} {
       dict lappend register_sites $port [list [$inst getName] {*}[corner_sums [list [origin_of $inst]]]]
     }
   }
@@ -376,6 +373,35 @@ foreach number $numbers {
 # Every standard cell has a whole set of spare gates within reach
 measure gate_cover {
   cover_result "standard cells" $cover_points $gate_sites $gate_cover_limit "whole sets"
+}
+
+# Worst cover left without each unused cluster
+# Only the cells that have a cluster nearest can lose their cover with it.
+measure cluster_loss {
+  if {[llength $gate_sites] < 2} { error "[llength $gate_sites] whole sets, too few to give one up" }
+  set nearest [nearest_sites $cover_points $gate_sites]
+  set site_worst {}
+  foreach entry $nearest {
+    lassign $entry distance label
+    if {![dict exists $site_worst $label] || $distance > [dict get $site_worst $label]} { dict set site_worst $label $distance }
+  }
+  set within 0
+  foreach site $gate_sites {
+    set label [lindex $site 0]
+    set served [lmap point $cover_points entry $nearest { if {[lindex $entry 1] eq $label} { set point } else continue }]
+    set others [lmap other $gate_sites { if {[lindex $other 0] ne $label} { set other } else continue }]
+    set worst 0.0
+    set where "no cell"
+    foreach point $served entry [nearest_sites $served $others] {
+      if {[lindex $entry 0] > $worst} { set worst [lindex $entry 0]; set where "[lindex $point 0] from [lindex $entry 1]" }
+    }
+    dict for {other distance} $site_worst {
+      if {$other ne $label && $distance > $worst} { set worst $distance; set where "unchanged elsewhere" }
+    }
+    if {$worst <= $gate_cover_limit} { incr within }
+    puts [format "check_spares: without %-10s worst %6.2f um, %s" $label $worst $where]
+  }
+  list [format "%d of %d unused clusters can be given up within the %.0f um gate cover" $within [llength $gate_sites] $gate_cover_limit] {}
 }
 
 # Every register has a spare register of its own clock within reach
@@ -430,6 +456,7 @@ measure register_loads {
     foreach member {flop_0 flop_1} {
       if {![dict exists $clusters $number $member]} continue
       set inst [dict get $clusters $number $member]
+      if {[dict exists $used_spares [$inst getName]]} continue
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
         lappend problems "[$inst getName]/QN is open"
@@ -460,13 +487,14 @@ measure register_loads {
     }
   }
   if {!$count} { error "no spare registers found" }
-  list [format "%d spare registers, %d drive anything but one scan input through buffers" $count [llength $problems]] [first_few $problems]
+  list [format "%d unused spare registers, %d drive anything but one scan input through buffers" $count [llength $problems]] [first_few $problems]
 }
 
 # Every spare input is on its own cluster's tie net, driven by its own tie cell
 measure tie_inputs {
   set problems {}
   set inputs 0
+  set in_use 0
   set untied 0
   foreach number $numbers {
     set cells [dict get $clusters $number]
@@ -494,9 +522,13 @@ measure tie_inputs {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {[string match flop_* $member] && $pin ne "D"} continue
-        incr inputs
         set net [$iterm getNet]
         set label "[$inst getName]/$pin"
+        if {[dict exists $used_spares [$inst getName]] && $net ne "NULL" && ![tie_net_of $number $net]} {
+          incr in_use
+          continue
+        }
+        incr inputs
         if {$net eq "NULL"} {
           lappend problems "$label is open"
           incr untied
@@ -511,7 +543,7 @@ measure tie_inputs {
     }
   }
   if {!$inputs} { error "no spare inputs found" }
-  list "$untied of $inputs spare inputs not tied" [first_few $problems]
+  list "$untied of $inputs spare inputs not tied, $in_use inputs of used spares in use" [first_few $problems]
 }
 
 # Spare gates and tie cells are held, and the spare registers are not
@@ -522,11 +554,15 @@ measure dont_touch {
     dict for {member inst} [dict get $clusters $number] {
       if {[string match flop_* $member]} continue
       incr count
-      if {![$inst isDoNotTouch]} { lappend problems "[$inst getName] has no dont_touch" }
+      if {[dict exists $used_spares [$inst getName]]} {
+        if {[$inst isDoNotTouch]} { lappend problems "[$inst getName] is in use and keeps dont_touch" }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend problems "[$inst getName] has no dont_touch"
+      }
     }
   }
   if {!$count} { error "no spare gates or tie cells found" }
-  list "[llength $problems] of $count spare gates and tie cells without dont_touch" [first_few $problems]
+  list "[llength $problems] of $count spare gates and tie cells with dont_touch where unused or without it where used" [first_few $problems]
 }
 
 measure register_dont_touch {
@@ -578,6 +614,12 @@ if {[file exists $region_file]} {
   puts "check_spares: no $region_file, so no counts by region"
 }
 
+foreach key [dict keys $listed_misses] {
+  if {![dict exists $listed_seen $key]} {
+    incr failures
+    puts "FAIL pending: signoff/pending lists $key, under which nothing failed; remove the row"
+  }
+}
 puts [format "check_spares: measured in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$failures} {
   puts "check_spares: $failures items failed"
