@@ -9,7 +9,7 @@ SIM_BENCH := $(filter-out $(SIM_ROOT)tb/rtx_xcheck_tb.sv,$(wildcard $(SIM_ROOT)t
 SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIM_THREADS := 4
 
-.PHONY: sim sim-verilator xcheck xcheck-case reopen-case staging-hold-case
+.PHONY: sim sim-verilator xcheck xcheck-case reopen-case staging-hold-case overrun-set-case overrun-reset-case
 
 # Each run is named as the sign-off command names it, from the bench's plusargs
 # in design.json, and passes when the last line it prints is BENCH PASS.
@@ -115,3 +115,26 @@ staging-hold-case: $(SIM_DIR)/rtx_tb.f
 	@sed 's|^$(SIM_ROOT)rtl/rtx_sram_64x256.v$$|$(STAGING_CASE_MODEL)|' $< > $(STAGING_CASE_DIR)/rtx_tb.f
 	@grep -q '^$(STAGING_CASE_MODEL)$$' $(STAGING_CASE_DIR)/rtx_tb.f || { echo "staging-hold-case: the planted model is not in the file list" >&2; exit 1; }
 	$(call bench_case,staging-hold-case,$(STAGING_CASE_DIR),$(STAGING_CASE_DIR)/rtx_tb.f,+test=framer,framed beat differs from the model,the staging SRAM that loses its read data)
+
+# See the overrun checks fail on a flag set by the full ring alone, and on a
+# flag that an APB reset clears; both only on a patched copy that has the flag
+OVERRUN_SET_CASE_DIR := $(SIM_DIR)/overrun_set_case
+OVERRUN_RESET_CASE_DIR := $(SIM_DIR)/overrun_reset_case
+
+overrun-set-case: $(SIM_DIR)/rtx_tb.f
+	@rm -rf $(OVERRUN_SET_CASE_DIR) && mkdir -p $(OVERRUN_SET_CASE_DIR)
+	@sed 's/else if (cpl_app_valid && append_full)$$/else if (append_full)/' $(SIM_ROOT)rtl/rtx_holdback.v > $(OVERRUN_SET_CASE_DIR)/rtx_holdback.v
+	@! cmp -s $(SIM_ROOT)rtl/rtx_holdback.v $(OVERRUN_SET_CASE_DIR)/rtx_holdback.v || { echo "overrun-set-case: no set term to plant the fault in" >&2; exit 1; }
+	@sed 's|^$(SIM_ROOT)rtl/rtx_holdback.v$$|$(OVERRUN_SET_CASE_DIR)/rtx_holdback.v|' $< > $(OVERRUN_SET_CASE_DIR)/rtx_tb.f
+	$(call bench_case,overrun-set-case,$(OVERRUN_SET_CASE_DIR),$(OVERRUN_SET_CASE_DIR)/rtx_tb.f,+test=directed +case=legal_eight,conn [0-9]* with eight completions: CMD reads overrun 1,the flag set by a full ring with no completion offered)
+
+overrun-reset-case: $(SIM_DIR)/rtx_tb.f
+	@rm -rf $(OVERRUN_RESET_CASE_DIR) && mkdir -p $(OVERRUN_RESET_CASE_DIR)
+	@sed -e '/^  assign busy = cmd_req || ack_seen;$$/a\
+  reg overrun_cleared;\
+  always @(posedge pclk) if (prst) overrun_cleared <= overrun_seen; else if (core_in_reset) overrun_cleared <= 1'"'"'b0;' \
+	  -e 's/{29.d0, overrun_seen, aborted, busy}/{29'"'"'d0, overrun_seen \&\& !overrun_cleared, aborted, busy}/' \
+	  $(SIM_ROOT)rtl/rtx_apb_regs.v > $(OVERRUN_RESET_CASE_DIR)/rtx_apb_regs.v
+	@grep -q 'overrun_seen && !overrun_cleared' $(OVERRUN_RESET_CASE_DIR)/rtx_apb_regs.v || { echo "overrun-reset-case: no overrun bit to plant the fault in" >&2; exit 1; }
+	@sed 's|^$(SIM_ROOT)rtl/rtx_apb_regs.v$$|$(OVERRUN_RESET_CASE_DIR)/rtx_apb_regs.v|' $< > $(OVERRUN_RESET_CASE_DIR)/rtx_tb.f
+	$(call bench_case,overrun-reset-case,$(OVERRUN_RESET_CASE_DIR),$(OVERRUN_RESET_CASE_DIR)/rtx_tb.f,+test=apb_reset +case=overrun_flag,after an APB reset: CMD reads overrun 0,the overrun bit cleared by an APB reset)
