@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -270,11 +270,15 @@ eco2-masks-case: spares-layout eco2-layout scripts/mask_list.py tests/cases/mask
 
 # Sign-off of release 1.3, ECO 2 on the 1.2 layout, and the own checks on its layout
 # The 1.2 final layout is the frozen check's start.
-signoff: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco2-cases eco2-equivalence eco2-lef-compare eco2-masks eco2-masks-case
+signoff: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco2-cases eco2-bench-cases eco2-equivalence eco2-lef-compare eco2-masks eco2-masks-case
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 signoff-eco2-lock: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2_lock
 
+# The bench's overrun checks fail on planted faults of ECO 2's flag
+eco2-bench-cases: eco2-sources
+	@$(ECO2_MAKE) overrun-set-case overrun-reset-case
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock eco2-bench-cases place pnr-check-case equivalence signoff-early
