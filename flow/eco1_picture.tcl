@@ -24,6 +24,15 @@ foreach name $added {
 }
 puts "Marked [llength $added] added cells, $spares of them spares"
 
+# Highlight the wires of the nets that a change made, where a pattern names them
+if {[info exists ::env(LAYOUT_PICTURE_NETS)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  set nets [lmap net [[ord::get_db_block] getNets] { if {[string match $::env(LAYOUT_PICTURE_NETS) [$net getName]]} { $net getName } else continue }]
+  foreach name $nets { select -type Net -name $name -highlight 1 }
+  gui::set_display_controls "Nets/Signal" visible false
+  puts "Highlighted [llength $nets] nets matching $::env(LAYOUT_PICTURE_NETS)"
+}
+
 # Save the whole die
 set height 1000
 if {[info exists ::env(LAYOUT_PICTURE_HEIGHT)]} { set height $::env(LAYOUT_PICTURE_HEIGHT) }
