@@ -35,8 +35,8 @@ eco2-edit-equivalence: $(ECO2_PNR)/eco2_1_edit.odb eco2-synth
 # Draw the layout with the used spares marked, with the open tool
 eco2-picture: eco2-layout flow/eco1_picture.tcl
 	@echo "eco2: picture, log in $(ECO2_PNR)/eco2_picture.log"
-	@QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(ECO2_PNR) LAYOUT_PICTURE_HEIGHT=500 LAYOUT_PICTURE_NAME=eco2 \
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(ECO2_PNR) LAYOUT_PICTURE_HEIGHT=500 LAYOUT_PICTURE_NAME=eco2 LAYOUT_PICTURE_NETS='eco2_*' \
 	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/eco1_picture.tcl > $(ECO2_PNR)/eco2_picture.log 2>&1 || { tail -30 $(ECO2_PNR)/eco2_picture.log; exit 1; }
-	@grep "Marked" $(ECO2_PNR)/eco2_picture.log
+	@grep "Marked\|Highlighted" $(ECO2_PNR)/eco2_picture.log
 
 .PHONY: eco2-layout eco2-checks eco2-cases eco2-equivalence eco2-edit-equivalence eco2-picture
