@@ -22,8 +22,19 @@ eco2-layout: $(ECO2_PNR)/5_3_eco.odb eco2-synth
 eco2-checks: eco2-layout
 	@$(ECO2_LAYOUT_MAKE) layout-checks spares-check feeds-check xcheck SPARES_PENDING_PREFIX=eco2
 
-eco2-cases: eco2-layout
+eco2-cases: eco2-layout eco2-pending-case
 	@$(ECO2_LAYOUT_MAKE) layout-cases spares-check-case xcheck-case reopen-case staging-hold-case SPARES_PENDING_PREFIX=eco2
+
+# The spare check fails each listed row of release 1.3 on the 1.2 layout, which misses none of them
+eco2-pending-case: spares-layout
+	@mkdir -p $(ECO2)
+	@$(SPARES_LAYOUT_MAKE) spares-check SPARES_PENDING_PREFIX=eco2 > $(ECO2)/pending_case.log 2>&1; status=$$?; \
+	  grep "^FAIL" $(ECO2)/pending_case.log; \
+	  test $$status -ne 0 || { echo "eco2-pending-case: the check passed rows that nothing fails" >&2; exit 1; }; \
+	  rows=$$(grep -c '^eco2_' signoff/pending); failed=$$(grep -c '^FAIL pending: ' $(ECO2)/pending_case.log); \
+	  test $$rows -gt 0 && test $$failed -eq $$rows && test $$(grep -c '^FAIL' $(ECO2)/pending_case.log) -eq $$rows || \
+	    { echo "eco2-pending-case: $$failed of $$rows listed rows failed" >&2; exit 1; }; \
+	  echo "eco2-pending-case: the check failed the $$rows listed rows on the 1.2 layout, as it should"
 
 eco2-equivalence: eco2-layout
 	@$(ECO2_LAYOUT_MAKE) equivalence EQ_NETLIST=$(ECO2_PNR)/6_final.v EQ_REGISTER_MAP=$(ECO2_PNR)/eco2_registers.txt
@@ -39,4 +50,4 @@ eco2-picture: eco2-layout flow/eco1_picture.tcl
 	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/eco1_picture.tcl > $(ECO2_PNR)/eco2_picture.log 2>&1 || { tail -30 $(ECO2_PNR)/eco2_picture.log; exit 1; }
 	@grep "Marked\|Highlighted" $(ECO2_PNR)/eco2_picture.log
 
-.PHONY: eco2-layout eco2-checks eco2-cases eco2-equivalence eco2-edit-equivalence eco2-picture
+.PHONY: eco2-pending-case eco2-layout eco2-checks eco2-cases eco2-equivalence eco2-edit-equivalence eco2-picture
