@@ -377,18 +377,46 @@ wire [spare $flag_cluster and2_0] [list A [nearest_tap $reset_n_nets $flag_point
 wire $flag_register [list D $flag_next]
 
 # Two stages on pclk: the first takes the inverted flag, the second the first's output
-# Both outputs keep their scan links; the second stage is the first's scan
-# successor. The second stage's output reaches the read data gates through
-# a spare buffer of the nearer gate cluster, since a spare register alone
-# drives that wire beyond the slew limit.
+# Both outputs keep their scan links; the second stage is the first's scan successor.
 wire $sync_first [list D $flag_n]
 wire $sync_second [list D [pin_net $sync_first QN]]
+
+# The second stage's output to the read data gates, through spare buffers
+# The wire runs about 130 um, from the middle of the die to its north edge,
+# and driven from one end by a spare register or buffer it reaches 122 to
+# 214 ps of transition against the 120 ps limit. A first buffer comes from
+# the used gate cluster nearest the register, and a second splits the rest of
+# the wire. The second comes from a used cluster or one whose loss keeps the
+# gate cover, if one leaves no part as long as the long wire span; otherwise
+# from the cluster that makes the longer part shortest, since the slew limit
+# is the specification's, and the gate cover left is reported.
 set seen_point [origin_of $sync_second]
-set seen_cluster [lindex [lsort -real -index 1 [lmap number [list $flag_cluster $read_cluster] {
+set read_point [origin_of [spare $read_cluster oai21_0]]
+set first_cluster [lindex [lsort -real -index 1 [lmap number [list $flag_cluster $read_cluster] {
   list $number [distance [origin_of [spare $number buf_0]] $seen_point]
 }]] 0 0]
+set first_point [origin_of [spare $first_cluster buf_0]]
+set kept ""
+set any ""
+dict for {number cells} $cluster_cells {
+  set spot [origin_of [spare $number buf_1]]
+  set reach [expr {max([distance $first_point $spot], [distance $spot $read_point])}]
+  if {$any eq "" || $reach < [lindex $any 1]} { set any [list $number $reach] }
+  if {$reach >= $long_span || ($kept ne "" && $reach >= [lindex $kept 1])} continue
+  if {$number in [list $flag_cluster $read_cluster] || [worst_cover [list $flag_cluster $read_cluster $number]] <= $gate_cover_limit} {
+    set kept [list $number $reach]
+  }
+}
+lassign [expr {$kept ne "" ? $kept : $any}] second_cluster second_reach
+set used_clusters [lsort -integer -unique [list $flag_cluster $read_cluster $second_cluster]]
+puts [format "Second stage's buffers: cluster %d, then cluster %d, longer part %.1f um, %s; gate cover %.2f um without clusters %s" \
+  $first_cluster $second_cluster $second_reach \
+  [expr {$kept ne "" ? "within the gate cover" : "beyond the gate cover, since no cluster within it splits the wire"}] \
+  [worst_cover $used_clusters] [join $used_clusters {, }]]
+set seen_first [new_net eco2_overrun_seen_buffered]
 set seen_n [new_net eco2_overrun_seen_n]
-wire [spare $seen_cluster buf_0] [list A [pin_net $sync_second QN] Y $seen_n]
+wire [spare $first_cluster buf_0] [list A [pin_net $sync_second QN] Y $seen_first]
+wire [spare $second_cluster buf_1] [list A $seen_first Y $seen_n]
 
 # ID bit 0 cleared: the bit's complement ORed with the ID select
 # A spare gate does this rather than a tie on the bit's gate, so that the
@@ -416,7 +444,7 @@ wire [spare $read_cluster inv_0] [list A $bit2_read Y $bit2_gated]
 [$bit2_inverter findITerm A] connect $bit2_gated
 
 puts "Used [dict size $used] spare cells: [join [lsort [dict keys $used]] {, }]"
-puts "Gates from clusters $flag_cluster and $read_cluster; [llength $new_nets] new nets"
+puts "Gates from clusters [join $used_clusters {, }]; [llength $new_nets] new nets"
 set channel [open $result_dir/eco2_used.txt w]
 puts $channel [join [lsort [dict keys $used]] \n]
 close $channel

@@ -166,10 +166,11 @@ proc read_regions {file} {
 }
 
 # Misses that signoff/pending lists for this layout, under keys of the form PREFIX_ITEM
-# An item whose row is listed prints as LISTED and does not fail the check,
-# and a listed row whose item passes fails it, so that the list stays true.
+# An item whose row is listed prints as LISTED and does not fail the check
+# while its worst figure is no worse than the row's first figure in um, and
+# a listed row whose item passes fails it, so that the list stays true.
 set listed_misses {}
-set listed_seen {}
+set listed_failed {}
 if {[info exists ::env(SPARES_PENDING_PREFIX)] && [file exists signoff/pending]} {
   set channel [open signoff/pending]
   foreach line [split [read $channel] \n] {
@@ -186,16 +187,22 @@ proc pending_key {name} {
 
 # Print an item's result with its figure, and count the failures
 proc report {name figure problems} {
-  global failures listed_misses listed_seen
+  global failures listed_misses listed_failed
   set key [pending_key $name]
-  if {[llength $problems] && [dict exists $listed_misses $key]} {
-    dict set listed_seen $key 1
+  set listed [dict exists $listed_misses $key]
+  set within_listed 0
+  if {$listed && [regexp {worst ([0-9.]+) um} $figure -> measured] && [regexp {([0-9.]+) um} [dict get $listed_misses $key] -> bound]} {
+    set within_listed [expr {$measured <= $bound + 0.005}]
+  }
+  if {$listed && [llength $problems]} { dict set listed_failed $key 1 }
+  if {[llength $problems] && $within_listed} {
     puts "LISTED $name: $figure"
     puts "  listed in signoff/pending as $key: [dict get $listed_misses $key]"
     foreach problem $problems { puts "  $problem" }
   } elseif {[llength $problems]} {
     incr failures
     puts "FAIL $name: $figure"
+    if {$listed} { puts "  worse than the figure that signoff/pending lists as $key" }
     foreach problem $problems { puts "  $problem" }
   } else {
     puts "PASS $name: $figure"
@@ -273,7 +280,7 @@ foreach number $numbers {
         if {[string match flop_* $member] || $net eq "NULL"} continue
         if {[llength [$net getBTerms]] || [llength [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]]} { set in_use 1 }
       } elseif {[$iterm isInputSignal] && (![string match flop_* $member] || [[$iterm getMTerm] getName] eq "D")} {
-        if {![tie_net_of $number $net]} { set in_use 1 }
+        if {$net ne "NULL" && ![tie_net_of $number $net]} { set in_use 1 }
       }
     }
     if {$in_use} {
@@ -615,7 +622,7 @@ if {[file exists $region_file]} {
 }
 
 foreach key [dict keys $listed_misses] {
-  if {![dict exists $listed_seen $key]} {
+  if {![dict exists $listed_failed $key]} {
     incr failures
     puts "FAIL pending: signoff/pending lists $key, under which nothing failed; remove the row"
   }
