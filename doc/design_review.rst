@@ -427,3 +427,90 @@ on decap, so the decap capacitance that the spares took is recorded by
 region instead. A tied-off spare clock would leave unclocked registers and
 fail the rule that every flop is on a chain, so every spare register is
 clocked.
+
+ECO 2 review
+------------
+
+The plan of ECO 2 and release 1.3, a completion overrun flag made in metal
+on the 1.2 spare cells, was reviewed against the requirements and the 1.2
+design by working cases through it. The table gives the cases found, the fix
+now in the design and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A set term of ``append_full`` alone, which is computed in every cycle
+       for the last connection offered, is 1 after a legal eighth completion
+       with no completion behind it, so the flag sets with the credit kept.
+       ``!cpl_app_ready`` is low for a cycle in ordinary back-to-back
+       completions. Random runs need not fill a ring to eight, so they pass
+       with either fault.
+     - high
+     - The set term is ``cpl_app_valid & append_full``, and the model sets
+       its flag only when a completion waits at a full ring.
+     - test=directed case ``legal_eight``: exactly eight legal completions,
+       held once by ``cpl_ready`` low and once by withheld ACKs, then a ninth
+       appended in the cycle that a ``cpl_`` transfer returns the credit, with
+       the flag read 0 throughout; it fails with ``append_full`` alone,
+       ``!cpl_app_ready`` or ``cpl_app_valid & !cpl_app_ready`` as the set
+       term. test=random and test=sameconn read the flag clear after every
+       phase (run seeds_4, 400 seeds).
+   * - F2
+     - A flag register on a gated leaf: the gates beside the holdback are shut
+       while a completion waits and during a core reset, so the flag never
+       sets or clears, and equivalence with the RTL fails in that state.
+     - medium
+     - The flag register hangs on an ungated ``clk`` leaf
+       (``clknet_leaf_301_clk``, cluster 38). The stage looks up each used
+       register's leaf and stops if a clock gate is above it.
+     - the stage's leaf lookup in runs eco2_trial and release_1_3 (each
+       register reached from its port through buffers alone), the proof of
+       the routed netlist against ECO 2's RTL (``make eco2-equivalence``) and
+       the sign-off command's equiv and rtl checks
+   * - F3
+     - 107 of chain 0's 115 flops are behind the four APB register gates,
+       which stay shut while busy. A spare ``pclk`` pair on such a leaf never
+       samples, so ``CMD`` reads busy 1 and overrun 0 while a ``Close`` is held
+       by the overrun, the one case the flag is for.
+     - medium
+     - The synchronizer is cluster 71's pair, which hangs on
+       ``clknet_leaf_0_pclk``, a ``pclk`` leaf with no clock gate above it, so
+       no clock pin moves. Its first stage is not the last flop of chain 0.
+     - the stage's leaf lookup, the clock check (``pclk`` skew 8.9 ps at SS,
+       as in 1.2), test=apb_reset case ``overrun_flag`` (a ``Close`` held by
+       the overrun reads busy 1 and overrun 1), and the sign-off command's
+       crossings check
+   * - F4
+     - Clusters 23 and 71, the only ``pclk`` pairs, are about 135 um apart, so
+       using either leaves ``pclk`` registers about 130 um from a spare
+       register. A cluster that gives up a gate is no longer a whole set, and
+       a wrong choice breaks the gate cover (1.2's planted case: 47.74 um).
+     - medium
+     - The spare check keeps its 40 um and 60 um limits and prints each
+       cluster's worst cell without it. The logic's gates come from two
+       clusters, 38 and 23, each taken only if the cover without it stays
+       within 40 um (38.88 um). The ``pclk`` register cover miss stands as a
+       listed miss in ``signoff/pending`` with its figure and cause. Not held:
+       the synchronizer's 131 um wire to the read data gates breaks the
+       120 ps slew limit with one buffer (122.2 ps at SS), and the only
+       cluster halfway, 6, gives up a second buffer at a gate cover of
+       45.25 um, which is a second listed miss.
+     - the spare check on the 1.3 layout (gate cover 45.25 um and ``pclk``
+       register cover 133.65 um, both listed; ``make eco2-pending-case``),
+       the sign-off command's electrical check in runs eco2_trial and
+       release_1_3, the README and the integration notes, section Spare
+       cells
+
+The review also settled smaller points in the plan. A hold miss on the link
+between the synchronizer stages would be fixed by a routed detour, not a
+buffer, since that would put a gate between them; the link met hold with no
+detour. The set term leaves the not-full terms of the append enable through
+the cluster's own OR2, since the netlist has no ``append_full`` net. For one
+``pclk`` cycle at the start of a core reset ``CMD`` can read overrun 0 before
+its reads end with ``pslverr``, which the interface specification states.

@@ -435,6 +435,18 @@ To close a connection, write ``CMD`` with operation 2. Its unreleased
 completions leave on ``cpl_`` with status 1, and later events, appends and
 payload for it have no effect.
 
+From release 1.3, read ``ID`` once at start-up: 0x52545802 means that ``CMD``
+bit 2, ``overrun``, exists (releases 1.0 to 1.2 read 0x52545801 and bit 2 as
+0). If busy stays set for longer than the command should take, read ``CMD``
+again. ``overrun`` set means that the transmit pipeline broke its completion
+credit and a completion waits for room in its ring, so the ``Close`` that
+waits for it ends only with a release queued before it or a core reset: log a
+transmit pipeline fault and reset the core. ``overrun`` clear means
+back-pressure, a ``Close`` or ``Open`` waiting for ``cpl_ready`` or earlier
+release requests. The bit reads 1 at most four ``pclk`` cycles after the
+completion's ``rec_`` transfer and stays set until a core reset; an APB reset
+leaves it (interface specification, section Completion overrun).
+
 Scan
 ----
 
@@ -693,6 +705,85 @@ use 33.9% and 34.4% of the M2 to M4 tracks (at 200, 60 um and 110, 180 um),
 against 17.9% at most in the south-centre region (``make spares-routing``,
 run spares_trial). A fix there finds less room beside its spares.
 
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (release 1.3) uses 13 spare cells of four clusters (specification,
+section ECO 2 and release 1.3). They are no longer spare, and their dont_touch
+is cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Holds
+   * - 38
+     - ``flop_0``, ``or2_0``, ``oai21_0``, ``and2_0``, ``buf_0``
+     - the overrun flag and its next state, and the buffer of the second
+       synchronizer stage's output
+   * - 71
+     - ``flop_0``, ``flop_1``
+     - the two ``pclk`` synchronizer stages
+   * - 6
+     - ``buf_1``
+     - the second buffer on the synchronizer's wire to the read data gates
+   * - 23
+     - ``oai21_0``, ``inv_0``, ``inv_1``, ``nand2_0``, ``and2_0``
+     - read data bits 0 to 2
+
+The cover left, from the spare check on the 1.3 layout (``make eco2-checks``,
+run eco2_trial):
+
+- Gates: 68 whole sets. Clusters 6, 23 and 38 are no longer whole sets, and
+  553 standard cells around cluster 6, at (145, 230) um, are now up to
+  45.25 um from one, against 40 um (34.40 um in 1.2). This is a listed miss:
+  the synchronizer's 131 um wire needed a buffer halfway to keep the 120 ps
+  slew limit, and cluster 6 is the only one there. Elsewhere the cover is
+  38.88 um at most. The check prints the worst cell without each cluster.
+- ``clk`` registers: 85 unused spare registers, every ``clk`` register within
+  48.71 um of one, as in 1.2.
+- ``pclk`` registers: only cluster 23's pair is left, and it hangs behind an
+  APB register gate. The ``pclk`` registers near cluster 71, the two
+  synchronizers of the core acknowledge and reset and their neighbours, are
+  now up to 133.65 um from it, against 60 um. This is a listed miss of the
+  project's own spare check: no register can be added or moved in metal. A
+  later fix that needs a free-running ``pclk`` register has none left, and one
+  that needs a gated ``pclk`` register has cluster 23's pair alone.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is the routed layout of release 1.2 with ECO 2 made in metal and
+vias on its spare cells. Every cell, fill and decap included, keeps its master
+and place, so the base layers of 1.2 are kept and only the masks of the mask
+list change. The function differs only in ``CMD`` bit 2 and in ``ID``
+(section Software).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.2
+   * - LEF abstract
+     - none: the file is byte for byte the one of release 1.2
+   * - GDS
+     - wires and vias on M2 to M7 and V1 to V6 (the mask list in run
+       release_1_3)
+   * - Netlist
+     - the 13 used spares connected, their tie connections cut, and the
+       inverters of read data bits 0 to 2 fed from the spares
+   * - Liberty
+     - the same arcs; ``apb_prdata[2]`` now also depends on ``apb_paddr``
+       and ``apb_pwrite`` through the CMD select
+   * - SPEF
+     - the new and rerouted nets
+   * - SDC
+     - the same constraints
+
+The scan chains keep their order and lengths, so the chain list of 1.2
+holds. The views of release 1.3 are under ``build/eco2/handoff``.
+
 Changes from release 1.1
 ------------------------
 
@@ -730,11 +821,13 @@ new chain list, which ``make spares-layout`` writes to
 ``build/spares/handoff``.
 
 To build an earlier release instead, check out the same commit: ``make
-eco1-layout`` builds release 1.1 (its views under ``build/eco1/handoff``)
-and ``make signoff-1.1`` signs it off, and ``make final handoff`` builds
-release 1.0 (views under ``build/handoff``) and ``make signoff-1.0`` signs
-it off. ``make signoff`` builds all three, since each release starts from
-the routed layout of the one before, and signs off release 1.2.
+spares-layout`` builds release 1.2 (its views under ``build/spares/handoff``)
+and ``make signoff-1.2`` signs it off, ``make eco1-layout`` builds release
+1.1 (its views under ``build/eco1/handoff``) and ``make signoff-1.1`` signs
+it off, and ``make final handoff`` builds release 1.0 (views under
+``build/handoff``) and ``make signoff-1.0`` signs it off. ``make signoff``
+builds all four, since each release starts from the routed layout of the one
+before, and signs off release 1.3.
 
 Changes from release 1.0
 ------------------------
@@ -822,3 +915,14 @@ Weaknesses and open items
   be farther than 60 um from the logic it joins.
 - The spares are LVT, while 69% of the design's gates are RVT, so a spare
   that replaces a gate is faster than it, and its hold needs checking.
+- Release 1.3 misses two limits of the project's own spare check, both
+  listed in ``signoff/pending`` (section Spare cells): the gate cover is
+  45.25 um around cluster 6 against 40 um, and the ``pclk`` register cover
+  133.65 um against 60 um. Neither can be mended in metal.
+- The ``overrun`` bit's bound of four ``pclk`` edges is checked exactly by two
+  directed cases at one ratio of the clocks (1 GHz and 100 MHz) and two
+  ``pclk`` phases. Random runs accept either value for four ``pclk`` periods
+  after a completion waits and for six after ``rst_n`` falls. The one-cycle
+  window at the start of a core reset, in which ``CMD`` can read the bit 0,
+  was not seen in simulation, where ``apb_pslverr`` begins on the same edge
+  as the clear or one edge earlier.

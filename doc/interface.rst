@@ -304,8 +304,11 @@ append is then taken and waits in the engine until one of the eight is
 released. While it waits, records are still taken, and the next completion
 append, on any connection, is taken and then holds ``rec_ready`` low until the
 waiting completion has gone into its ring. A ``Close`` of the connection waits
-for it too, so after a broken precondition only a release or a core reset
-ends that ``Close``.
+for it too. The connection is closed as the ``Close`` is taken, so an ACK
+event offered after that is dropped, and only a release request queued before
+the ``Close`` or a core reset ends it. From release 1.3 the waiting completion
+sets the ``overrun`` bit of ``CMD`` (see Completion overrun), so that software
+can tell such a ``Close`` from one held by ``cpl_ready``.
 
 Records that do not start a group and completions are each taken at one
 every two cycles, so a stream that mixes them can reach one append per cycle.
@@ -516,12 +519,12 @@ registers. Unused bits read as zero.
    * - 0x000
      - ``ID``
      - read
-     - 0x52545801
+     - 0x52545802 in release 1.3, 0x52545801 in releases 1.0 to 1.2
    * - 0x004
      - ``CMD``
      - read, write
      - Write: bits 2:0 operation, bits 15:8 connection. Read: bit 0 busy,
-       bit 1 aborted.
+       bit 1 aborted, bit 2 overrun (release 1.3; reads 0 before).
    * - 0x008
      - ``ISN``
      - read, write
@@ -561,6 +564,34 @@ The options word of a connection:
   cycles after the core does;
 - a write to ``CMD``, ``ISN``, ``OPT_LO`` or ``OPT_HI`` while busy;
 - a write to ``CMD`` with an operation other than 1 to 4.
+
+Completion overrun
+~~~~~~~~~~~~~~~~~~
+
+``CMD`` bit 2, ``overrun``, is set when a completion is offered to its
+connection's ring while the ring holds eight unreleased completions. Only a
+broken credit precondition can cause this, so the bit is never set while the
+precondition holds, including for a completion whose credit a ``cpl_``
+transfer returns in the cycle of its append. The bit stays set until the next
+core reset. An APB reset alone leaves it.
+
+The flag is kept in the core clock domain and reaches the APB registers
+through two ``pclk`` flip-flops. A ``CMD`` read reads ``overrun`` as 1 when its
+access phase ends at the fourth rising ``pclk`` edge after the ``rec_``
+transfer of the completion that found the ring full, or later. With the
+flag set two ``clk`` cycles after that transfer, the third edge is enough
+when the first edge comes more than two ``clk`` cycles after the transfer. A
+read at the first or second edge still reads 0.
+
+A core reset clears the flag at once, while the APB side sees the reset two to
+three ``pclk`` cycles later. For one ``pclk`` cycle at the start of a core
+reset, a ``CMD`` read can therefore read ``overrun`` as 0 before ``CMD``
+accesses end with ``apb_pslverr``.
+
+A driver that finds ``busy`` set for longer than it expects reads ``CMD``
+again: ``overrun`` set means that the transmit pipeline broke the credit
+precondition, and only a core reset recovers. ``overrun`` clear means that
+the command waits for ``cpl_ready`` or for earlier release requests.
 
 Commands
 ~~~~~~~~

@@ -1453,3 +1453,207 @@ start is the routed 1.1 layout, and it keeps the ports, the pins, their
 order, the outline, the placement, the clock tree and the logic. Its
 ``except`` names the spares and each start flop whose scan input now comes
 from a spare register.
+
+ECO 2 and release 1.3: completion overrun flag
+-----------------------------------------------
+
+After a broken completion credit, a ninth completion of a connection is
+taken and waits in the engine until one of the eight is released, and a
+``Close`` of that connection waits for it (interface specification, section
+Record and completion appends). Software saw only busy, so such a ``Close``
+looked the same as one held by ``cpl_ready`` low, and a driver could not
+tell a fault of the transmit pipeline from back-pressure. ECO 2 adds the
+``overrun`` bit to the ``CMD`` read and changes ``ID`` to 0x52545802, so that
+software knows that the bit exists (interface specification, section
+Completion overrun). No port, other register or behaviour changes. Release
+1.3 is ECO 2 made in metal and vias alone on the routed 1.2 layout, with its
+spare cells, so the base layers of 1.2 are kept.
+
+RTL change
+~~~~~~~~~~
+
+``eco/eco2.patch`` is applied to the copy after ``eco/eco1.patch``; the 1.0
+sources and the ECO 1 patch stay as they are. It adds three registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Next state
+   * - ``u_holdback.overrun``
+     - ``clk``, free-running
+     - 0 at the core reset, else 1 when ``cpl_app_valid & append_full``, else
+       held
+   * - ``u_ctrl.u_regs.overrun_meta_n``
+     - ``pclk``, free-running
+     - ``!overrun``
+   * - ``u_ctrl.u_regs.overrun_seen``
+     - ``pclk``, free-running
+     - ``!overrun_meta_n``, read as ``CMD`` bit 2
+
+The set term is a completion offered while its ring is full. ``append_full``
+alone is computed in every cycle for the last connection offered, so it is 1
+after a legal eighth completion with nothing behind it, and
+``!cpl_app_ready`` is low for a cycle in ordinary back-to-back completions;
+neither may set the flag. The two synchronizer stages hold opposite
+polarities, as the layout builds them: a spare register has only an inverted
+output, and the first stage's output goes to the second's D through no gate.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The stage ``flow/eco2_edit.tcl`` makes the change on the routed 1.2
+database with spare cells alone, and ``flow/eco2_repair.tcl`` reports the
+new paths. No cell is added, removed, moved or resized, fill and decap are
+not touched, and the touched nets are routed incrementally. The stage finds
+its objects by query, not by the netlist's generated names:
+
+- The set term's sources. The netlist has no net for ``append_full``:
+  synthesis merged it into the append enable, an AND of two not-full terms
+  with the offered completion that the staging register can take. The stage
+  finds that gate from the registers of ``cpl_app_valid`` and the two staging
+  registers and takes its two not-full terms. An OR of them is the full
+  ring, inverted.
+- The core reset tree, from the ring's write-slot register, whose next state
+  is its inverted output ANDed with the inverted reset.
+- The read data gates, from the ports ``apb_prdata[0]`` to ``[2]``: each bit
+  is an inverter of an AND-of-ORs gate. The ID select is the one input that
+  the gates of exactly the bits that the ID sets share, and the CMD select the
+  OR of the terms that bit 1's gate ORs with the aborted bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``spare_38_or2_0``
+     - OR of the two not-full terms
+   * - ``spare_38_oai21_0``
+     - the flag or the set term, from the inverted ``cpl_app_valid``, the OR
+       and the flag register's output
+   * - ``spare_38_and2_0``
+     - that ANDed with the inverted core reset, to the flag register's D
+   * - ``spare_38_flop_0``
+     - ``u_holdback.overrun``, on ``clk`` leaf ``clknet_leaf_301_clk``
+   * - ``spare_71_flop_0``
+     - ``u_ctrl.u_regs.overrun_meta_n``, on ``pclk`` leaf
+       ``clknet_leaf_0_pclk``, D from the flag register's output
+   * - ``spare_71_flop_1``
+     - ``u_ctrl.u_regs.overrun_seen``, on the same leaf, D from the first
+       stage's output
+   * - ``spare_38_buf_0``, ``spare_06_buf_1``
+     - the second stage's output to the read data gates, 131 um away: the
+       first buffer 23 um from the register, the second halfway
+   * - ``spare_23_oai21_0``, ``spare_23_inv_0``
+     - bit 2: the bit's complement ANDed with the CMD select or the
+       inverted overrun bit, into the bit's inverter
+   * - ``spare_23_and2_0``
+     - bit 1: the bit's complement ANDed with the inverted ID select, into
+       the bit's inverter
+   * - ``spare_23_inv_1``, ``spare_23_nand2_0``
+     - bit 0: the bit's complement ORed with the ID select, into the bit's
+       inverter
+
+The flag register hangs on a ``clk`` leaf with no clock gate above it. On a
+gated leaf it would miss the set and the clear, because the gates beside the
+holdback are shut exactly while a completion waits and during a core reset.
+The two ``pclk`` registers hang on the one ``pclk`` leaf that no clock gate
+drives and that holds a spare pair: 107 of chain 0's flops are behind the
+four APB register gates, which stay shut while a command is busy, so a
+synchronizer there would read the flag clear in exactly the case it is for.
+The first stage is not the last flop of chain 0, the second is its scan
+successor, and both keep their scan inputs, enables and links. The stage
+looks up the leaf of each register it uses and stops if a clock gate is
+above it.
+
+The logic needs two AND2 and two OAI21, and a cluster has one of each, so
+its gates come from two clusters, each taken only if the gate cover without
+it stays within 40 um. The clusters nearest the append enable, 31, 50 and
+52, would leave 40.66 and 40.93 um, so the flag register and its gates come
+from cluster 38, 43 um away, whose loss leaves 38.88 um; cluster 23 is 7 um
+from the read data gates and also leaves 38.88 um.
+
+The wire from the second stage to the read data gates, 131 um from the
+middle of the die to its north edge, is the one long new wire. Driven by the
+register alone it reached 191 to 214 ps of transition, and by one spare
+buffer 122.2 ps at SS in the sign-off command's electrical check, against
+the 120 ps limit (run eco2_trial). The load decides it: double spacing on the
+wire gave 127 ps. It therefore takes two buffers, one of cluster 38 beside
+the register and one halfway, which leaves at most 74 um to a driver. The
+only cluster halfway, 6, cannot be given up within the gate cover: without
+it a cell is 45.25 um from a whole set. The slew limit is the
+specification's and is kept; the gate cover is a listed miss.
+
+Each used input is cut from its tie net, and the unused inputs of the used
+spares stay tied. dont_touch is cleared on the used spare gates and on no
+other spare. The tie cells tie spare inputs alone.
+
+Build and sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make builds 1.0, ECO 1, the spares and then ECO 2 on the routed 1.2 layout,
+in ``build/eco2``, with ECO 2's patched sources and their own synthesized
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco2-layout``
+     - the 1.0, 1.1 and 1.2 layouts, the edit and repair stages on the 1.2
+       layout, and the finished 1.3 layout and its views
+   * - ``make eco2-checks``
+     - the layout checks, the spare check, the feed point check and the X
+       check on 1.3
+   * - ``make eco2-cases``
+     - the planted cases of those checks, the reopen case and the staging
+       hold case, on 1.3, and the spare check's listed rows on 1.2
+   * - ``make eco2-bench-cases``
+     - the overrun checks of the bench on two planted faults of the patched
+       RTL, run in CI
+   * - ``make eco2-equivalence``
+     - equivalence of the routed 1.3 netlist with ECO 2's RTL
+   * - ``make eco2-masks``
+     - the mask list: the layers whose shapes differ between the 1.2 and 1.3
+       GDS, with their XOR area; a layer below M2 or outside V1 to V6 and
+       M2 to M7 fails it
+   * - ``make eco2-masks-case``
+     - the mask list on a copy of the 1.3 GDS with one cell moved by a
+       site, which must fail
+   * - ``make eco2-lef-compare``
+     - the comparison of the 1.2 and 1.3 LEF abstracts
+   * - ``make eco2-picture``
+     - a picture of the 1.3 layout with the used spares marked
+   * - ``make signoff-eco2-lock``
+     - the sign-off command's lock, design and bench checks of 1.3, run in CI
+   * - ``make signoff``
+     - all of the above but the picture, then the sign-off run on the 1.3
+       configuration
+   * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
+     - the sign-off of the earlier releases on their own layouts
+
+The equivalence proof gives the three spare registers, in its own copy of
+the netlist, the names that synthesis gave the RTL's registers, from the
+stage's list ``eco2_registers.txt``, because the checker pairs registers by
+those names. The layout keeps the spare names.
+
+The spare check no longer counts a used spare as spare: a cluster with a
+used gate is no whole set, and a used register covers no register. It prints
+the worst cell without each unused cluster. Two items miss their limits on
+1.3, and no fix in metal can mend either. The gate cover is 45.25 um against
+40 um, around cluster 6. The ``pclk`` register cover is 133.65 um against
+60 um: with cluster 71's pair used, every ``pclk`` register is measured to
+cluster 23's pair, and no register can be added or moved in metal. Both
+stand in ``signoff/pending`` with their figures and causes. The check reports
+an item as listed while its worst figure is no worse than its row's, fails
+it beyond that, and fails a listed row under which nothing fails
+(``make eco2-pending-case`` runs it on the 1.2 layout, which misses neither).
+
+The 1.3 configuration has the limits of the earlier releases. Its frozen
+start is the routed 1.2 layout, and it keeps the ports, the pins, their
+order, the outline, the placement, the base layers and the clock tree. Its
+goals hold cells added, removed, resized and moved to 0, and record the nets
+rerouted. The crossing is listed as a synchronizer from ``spare_38_flop_0``,
+the flag register's name in the final netlist.
