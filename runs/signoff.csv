@@ -29,6 +29,21 @@ rangiora_rtx_eco1,setup_slack_ns,0.034278
 rangiora_rtx_eco1,synth_cells,72136
 rangiora_rtx_eco1,timed_endpoints,86750
 rangiora_rtx_eco1,wire_length_um,729381
+rangiora_rtx_eco2,bench_ack_interval_cycles,2
+rangiora_rtx_eco2,bench_ack_to_fetch_cycles,9
+rangiora_rtx_eco2,cell_area_um2,16054
+rangiora_rtx_eco2,core_area_um2,77128
+rangiora_rtx_eco2,die_area_um2,79552
+rangiora_rtx_eco2,excepted_endpoints,708
+rangiora_rtx_eco2,exceptions,12
+rangiora_rtx_eco2,hold_slack_ns,0.008533
+rangiora_rtx_eco2,max_delays_ns,1
+rangiora_rtx_eco2,period_ns,1
+rangiora_rtx_eco2,power_mw,86.4331
+rangiora_rtx_eco2,setup_slack_ns,0.033259
+rangiora_rtx_eco2,synth_cells,72233
+rangiora_rtx_eco2,timed_endpoints,86936
+rangiora_rtx_eco2,wire_length_um,731393
 rangiora_rtx_spares,bench_ack_interval_cycles,2
 rangiora_rtx_spares,bench_ack_to_fetch_cycles,9
 rangiora_rtx_spares,cell_area_um2,16054
