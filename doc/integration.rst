@@ -883,14 +883,16 @@ Weaknesses and open items
   again. The receiver discards the copy.
 - The payload staging buffer relies on the SRAM macros holding their read
   data while idle, as the section SRAM macros states.
-- DRC ran on 168 of the die's 837 windows in each draw: on release 1.2's
-  layout the default draw in run release_1_2 and seeds 1 to 8 on the same
+- DRC ran on 168 of the die's 837 windows in each draw: on release 1.3's
+  layout the default draw in run release_1_3 and seeds 1 to 8 on the same
   layout in the project's own build folder (the final DEF has the same MD5
-  sum), on release 1.1's layout three draws (run release_1_1), and on
-  release 1.0's layout eight (runs signoff_1 and signoff_3), all clean. The
+  sum), on release 1.2's layout the default draw in run release_1_2 and seeds
+  1 to 8 in the same way, on release 1.1's layout three draws (run
+  release_1_1), and on release 1.0's layout eight (runs signoff_1 and
+  signoff_3), all clean. The
   report gives the number of windows and not which ones, so how far the
   draws overlap is not known, and some windows may not have been checked.
-  The 80,964 markers of release 1.2's default draw in rules that stock blocks
+  The 80,981 markers of release 1.3's default draw in rules that stock blocks
   break too were not judged.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins, extracted no device and took the SRAM macros as their LEF pins.

@@ -1,6 +1,193 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rangiora_rtx`` is commit ba4b26f. It is release 1.2 with
+ECO 2 made in metal and vias on its spare cells (specification, section
+ECO 2 and release 1.3): ``CMD`` bit 2 reads ``overrun``, set when a
+completion finds its ring holding eight unreleased completions, which only
+a broken completion credit causes, and ``ID`` reads 0x52545802 (interface
+specification, section Completion overrun). No port, other register or
+behaviour changes. The RTL change is ``eco/eco2.patch``, which make applies
+to the copy after ECO 1's patch, and the netlist change is a scripted stage
+on the routed 1.2 layout that uses 13 spare cells. ``make signoff`` builds
+1.0, 1.1, 1.2 and 1.3 from a clean checkout.
+
+The release was signed off by run release_1_3 (``runs/release_1_3.rst``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the
+release commit beside the project's folder, and then ``signoff run
+signoff/rangiora_rtx_eco2.toml --release`` ran on the same build. The first
+gave SIGNOFF PASS, 29 checks passed with the lock, the frozen layout and the
+goals judged, and wrote the recorded figures of ``rangiora_rtx_eco2``. The
+release run passed 30 checks, the recorded figures compared among them, and
+found nothing open. The project's own spare check misses two of its limits
+on 1.3, listed in ``signoff/pending`` (below).
+
+Worst slack of run release_1_3, with the grade, in ps, against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 1.3
+     - Hold, 1.3
+     - Setup, 1.2
+     - Hold, 1.2
+   * - func
+     - SS
+     - +33.3
+     - +28.7
+     - +32.7
+     - +28.7
+   * - func
+     - TT
+     - +164.0
+     - +15.8
+     - +164.1
+     - +15.8
+   * - func
+     - FF
+     - +217.2
+     - +8.5
+     - +217.7
+     - +8.5
+   * - shift
+     - SS
+     - +757.4
+     - +28.7
+     - +758.2
+     - +28.7
+   * - shift
+     - TT
+     - +843.2
+     - +15.8
+     - +843.7
+     - +15.8
+   * - shift
+     - FF
+     - +885.3
+     - +8.5
+     - +885.7
+     - +8.5
+
+No figure moved by more than 0.8 ps. The worst setup path is still the one
+from ``frm_ready`` into the framer's spill clock gate, which the change does
+not touch; it moved with the register that the port budgets take as the mean
+clock arrival (run eco2_trial).
+
+Frozen figures and goals (frozen check, start the routed 1.2 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.3
+   * - Cells added, removed, resized, moved
+     - none
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - recorded
+     - 29
+   * - Ports, pins, pin order, outline, placement, base layers, clock tree
+     - kept
+     - kept
+
+Mask list, the layers whose shapes differ from the 1.2 GDS, with their XOR
+area in um² (``make eco2-masks``): M2 0.698, V1 0.021, V2 0.041, M3 1.196,
+V3 0.028, M4 1.489, V4 0.014, M5 0.946, V5 0.017, M6 1.807, V6 0.016,
+M7 3.754. No base layer, M1 or layer above M7 changed.
+
+Against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (release_1_2)
+     - Release 1.3 (release_1_3)
+   * - Checks passed, recording run and release run
+     - 29, 30
+     - 29, 30
+   * - Instances after synthesis (sign-off's count)
+     - 72,136
+     - 72,233 (ECO 2's netlist)
+   * - Placed cells besides fill and taps
+     - 110,329
+     - 110,329
+   * - Cell area
+     - 16,054 um²
+     - 16,054 um²
+   * - Wire length
+     - 731,076 um
+     - 731,393 um
+   * - Timed endpoints
+     - 86,930
+     - 86,936
+   * - ``clk`` skew and insertion at SS, ``pclk`` skew (own check)
+     - 43.7 ps, 296.6 ps, 8.9 ps
+     - 43.7 ps, 296.6 ps, 8.9 ps
+   * - SLVT share
+     - 4.92%
+     - 4.92%
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 0.80%, 0.91%
+   * - Power on the sustained workload, TT
+     - 86.43 mW
+     - 86.43 mW
+   * - Coverage, lines and branches
+     - 99.46%, 97.09%
+     - 99.47%, 97.55%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 4.52 ps, 4.55 ps
+     - 4.52 ps, 4.55 ps
+   * - RTL check points on random cycles
+     - 246 of 63,029
+     - 244 of 63,037
+   * - Spare cells used, gate cover, register cover ``clk`` and ``pclk``
+     - 0; 34.40, 48.71 and 35.64 um
+     - 13; 45.25, 48.71 and 133.65 um, the first and last listed misses
+   * - DRC markers in rules that stock blocks break (not judged)
+     - 80,964
+     - 80,981
+
+The limits are those of the earlier releases
+(``signoff/rangiora_rtx_eco2.limits.toml`` has the same figures as
+``signoff/rangiora_rtx_spares.limits.toml``).
+
+The hand-off views are built from the 1.3 layout by ``make eco2-layout``
+under ``build/eco2/handoff/`` and checked by ``make eco2-checks``. The LEF
+abstract equals release 1.2's byte for byte. The Liberty models have the
+same arcs, and ``apb_prdata[2]`` now depends on ``apb_paddr`` and
+``apb_pwrite`` through the CMD select. The scan chains keep their order and
+lengths. The integration notes, sections Software, Spares used by release
+1.3 and Changes from release 1.2, give what the driver reads, the spares
+used and the cover left.
+
+Weaknesses and open items of release 1.3 are those of release 1.2 below, and
+these:
+
+- Two limits of the project's own spare check are missed and listed in
+  ``signoff/pending``: the gate cover is 45.25 um against 40 um around
+  cluster 6, which gave the second buffer that the synchronizer's 131 um wire
+  needed to keep the 120 ps slew limit, and the ``pclk`` register cover is
+  133.65 um against 60 um, since the synchronizer took the one free-running
+  ``pclk`` pair. Neither can be mended in metal.
+- The bit's bound is checked exactly at one ratio of the clocks and two
+  ``pclk`` phases, and the one-cycle window at the start of a core reset was
+  not seen in simulation.
+- DRC of the 1.3 layout ran with the default draw in both runs of
+  release_1_3 and with seeds 1 to 8 on the same layout in the project's own
+  build folder, all clean, each on 168 of 837 windows. The union of the
+  draws is not known.
+
 Release 1.2
 -----------
 

@@ -10,8 +10,9 @@ parasitics; overflow is the global router's and DRC the router's own check.
 Area is the design area that the layout reports, macros included.
 ``signoff.csv`` holds the main figures of the latest whole sign-off run of
 each configuration, ``rangiora_rtx`` for release 1.0, ``rangiora_rtx_eco1``
-for release 1.1 and ``rangiora_rtx_spares`` for release 1.2. It is written by
-the sign-off command under ``make signoff SIGNOFF_FLAGS=--record`` (``make
+for release 1.1, ``rangiora_rtx_spares`` for release 1.2 and
+``rangiora_rtx_eco2`` for release 1.3. It is written by the sign-off command
+under ``make signoff SIGNOFF_FLAGS=--record`` (``make signoff-1.2``, ``make
 signoff-1.1`` and ``make signoff-1.0`` for the earlier releases), and later
 runs compare their figures with it.
 
@@ -136,6 +137,24 @@ runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows, and seeds 1 to 8)
      - 46,158
+   * - `eco2_trial <eco2_trial.rst>`_
+     - ECO 2 in metal on the 1.2 layout, a whole sign-off on the first pass
+       (electrical failed on one slew) and a partial one on the second
+     - +33.3
+     - 0.0
+     - +8.5 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, and seed 1 on the first pass)
+     - 46,158
+   * - `release_1_3 <release_1_3.rst>`_
+     - ECO 2, whole sign-off with the lock, frozen and goals judged, and the
+       release run on its build, release 1.3
+     - +33.3
+     - 0.0
+     - +8.5 (func, FF)
+     - 0
+     - 0 (DRC deck on 168 of 837 windows, and seeds 1 to 8)
+     - 46,158
 
 Records of runs that did not build a layout:
 
@@ -153,3 +172,6 @@ Records of runs that did not build a layout:
 - `seeds_3 <seeds_3.rst>`_: every phase of test=random and test=sameconn at
   the credit of 28 FPDUs, and seeds 1 to 200 of each on the 1.0 RTL and on
   ECO 1, all passing.
+- `seeds_4 <seeds_4.rst>`_: test=random and test=sameconn with seeds 1 to
+  200 each on ECO 2, with the overrun bit checked in every ``CMD`` read, all
+  passing.
