@@ -1,7 +1,13 @@
 # Functional mode constraints
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The 1.125 GHz grade sets CORE_PERIOD_PS to 888 for its synthesis, layout
+# and sign-off, and the 1.0 GHz releases leave it unset.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # APB clock, asynchronous to the core
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -99,11 +105,11 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 # The core reset pin reaches only its two-flop synchronizer. Bound the wire to
 # one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the core reset pin, which is asynchronous
 set_false_path -hold -from [get_ports rst_n]
 # The APB reset pin reaches only its two-flop synchronizer, bounded as the core reset
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 # No hold check on the APB reset pin, which is asynchronous
 set_false_path -hold -from [get_ports presetn]
 
