@@ -6,7 +6,9 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_ENV := LAYOUT_NETLIST=$(PNR_NETLIST) LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(PNR_DIR)
-PNR_COMMON := flow/settings.tcl $(SDC_FILES)
+# A grade's floorplan takes its pins from the layout that LAYOUT_PINS_DEF names
+LAYOUT_PINS_DEF ?=
+PNR_COMMON := flow/settings.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 
 # Run one stage script, its log beside its checkpoint
 # $(1) checkpoint, $(2) script, $(3) inputs
@@ -21,7 +23,7 @@ endef
 # Warnings of a constraint that names no port, pin, cell, net or clock, or has an empty list
 PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*(not found|does nothing|nothing is named)
 
-$(eval $(call pnr_stage,2_1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
+$(eval $(call pnr_stage,2_1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(LAYOUT_PINS_DEF)))
 $(eval $(call pnr_stage,2_2_pdn,flow/pdn.tcl,$(PNR_DIR)/2_1_floorplan.odb))
 $(eval $(call pnr_stage,2_3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_2_pdn.odb))
 $(eval $(call pnr_stage,3_1_global_place,flow/place.tcl,$(PNR_DIR)/2_3_scan_swap.odb))
@@ -49,9 +51,10 @@ pnr-check: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def scripts/check_floor
 	  grep -E '^(PASS|FAIL|  |check_floorplan)' $(PNR_DIR)/3_check.log; exit $$status
 
 # See every check fail on a layout with one planted fault for each
-PNR_CHECKS := routing_layers aspect_ratio utilization macros keep_outs supplies pin_sides scan_chains
-pnr-check-case: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl tests/cases/check_floorplan_faults.tcl
-	@$(PNR_ENV) CHECK_FAULTS=tests/cases/check_floorplan_faults.tcl $(PNR) -exit scripts/check_floorplan.tcl \
+PNR_CHECKS ?= routing_layers aspect_ratio utilization macros keep_outs supplies pin_sides scan_chains
+PNR_FAULTS ?= tests/cases/check_floorplan_faults.tcl
+pnr-check-case: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl $(PNR_FAULTS)
+	@$(PNR_ENV) CHECK_FAULTS=$(PNR_FAULTS) $(PNR) -exit scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/3_check_case.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(PNR_DIR)/3_check_case.log; \
 	  missed=""; for check in $(PNR_CHECKS); do \

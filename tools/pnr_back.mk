@@ -6,7 +6,7 @@ PNR_SDC ?= constraints/func.sdc
 ECO_FROM ?= 5_2_route
 PNR_BACK_ENV = LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(PNR_DIR) LAYOUT_HOOKS=tools/pnr_hooks.tcl \
   ECO_FROM=$(ECO_FROM) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR))
-PNR_BACK_COMMON = flow/settings.tcl flow/late_settings.tcl tools/pnr_hooks.tcl $(SDC_FILES)
+PNR_BACK_COMMON = flow/settings.tcl flow/late_settings.tcl $(LAYOUT_SETTINGS) tools/pnr_hooks.tcl $(SDC_FILES)
 FINAL_DIR := $(BUILD)/final
 HANDOFF_DIR := $(BUILD)/handoff
 SIM ?= poppy

@@ -17,3 +17,11 @@ proc clock_tree_options {max_skew} {
 proc routed_setup_options {} {
   list -few_cells
 }
+
+# Keep hold repair on a routed design to the ends that miss, where a grade asks for it
+proc routed_hold_options {} {
+  if {[info exists ::eco_hold_missed_only] && $::eco_hold_missed_only} {
+    return -hold_missed_only
+  }
+  return {}
+}

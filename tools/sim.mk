@@ -6,7 +6,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_SOURCES := $(wildcard $(SIM_ROOT)rtl/*.v) $(wildcard $(SIM_ROOT)model/sram/*.v) $(wildcard $(SIM_ROOT)model/cells/*.v) $(SIM_ROOT)model/rtx_model.sv
 SIM_HEADERS := $(wildcard $(SIM_ROOT)rtl/*.vh) $(wildcard $(SIM_ROOT)tb/*.svh)
 SIM_BENCH := $(filter-out $(SIM_ROOT)tb/rtx_xcheck_tb.sv,$(wildcard $(SIM_ROOT)tb/*.sv))
-SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' $(DESIGN))
 SIM_THREADS := 4
 
 .PHONY: sim sim-verilator xcheck xcheck-case reopen-case staging-hold-case overrun-set-case overrun-reset-case
@@ -15,7 +15,7 @@ SIM_THREADS := 4
 # in design.json, and passes when the last line it prints is BENCH PASS.
 define sim_check_runs
 status=0; \
-jq -r '.bench.plusargs[]' design.json > $(SIM_DIR)/$(1)_runs.txt; \
+jq -r '.bench.plusargs[]' $(DESIGN) > $(SIM_DIR)/$(1)_runs.txt; \
 while read -r args; do \
   name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
   log=$(SIM_DIR)/$(1)_$$name.log; \
