@@ -208,11 +208,16 @@ proc place_macros {} {
 
 # Size the core from utilization and aspect ratio, then place macros and taps
 # A second pass sizes the core again with the taps that the first one inserted.
+# A grade with a fixed core takes it as given in one pass.
 set tap_area 0.0
 foreach pass {1 2} {
   set core_area [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]
   set core_width [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $site_width}]]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  if {[info exists core_fixed]} {
+    lassign $core_fixed core_width core_height
+    set pass 2
+  }
   puts [format "Core %.3f x %.3f um, aspect %.3f" $core_width $core_height [expr {$core_height / $core_width}]]
   initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
@@ -249,7 +254,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
 puts [format "Utilization %.2f%% with scan flops and taps" [expr {100 * $utilization}]]
-if {abs($utilization - $core_utilization) > 0.005} {
+if {![info exists core_fixed] && abs($utilization - $core_utilization) > 0.005} {
   error [format "utilization %.4f misses %.2f" $utilization $core_utilization]
 }
 
@@ -270,37 +275,60 @@ foreach inst [concat $record_banks $ring_macros $table_macros $staging_macros $o
   if {$die_right - $x2 < $flush} { lappend exclusions -exclude [format "right:%.2f-%.2f" $y1 $y2] }
 }
 
-# Put the clock and reset pins at the middle of the west edge
-set middle [snap [expr {$die_top / 2}] 0.048]
-place_pin -pin_name clk -layer $pin_layer_vertical_edges -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical_edges -location [list 0 [expr {$middle - 1.2}]] -force_to_die_boundary
+# Take the pins of an earlier layout where a grade names one
+if {[info exists pins_def]} {
+  set channel [open $pins_def]
+  set text [read $channel]
+  close $channel
+  set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
 
-# Assign the port groups to their edges
-proc ports_of {pattern} {
-  lmap port [get_ports $pattern] { get_full_name $port }
+  # Copy every signal pin's layer, shape and place
+  set copied 0
+  foreach {-> name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pins_section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "the pin $name of $pins_def is no port of the netlist" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL"} { set bterm } else continue }]]
+  if {$copied != $ports} { error "copied $copied pins from $pins_def for $ports signal ports" }
+  puts "Copied $copied pins from $pins_def"
+} else {
+  # Put the clock and reset pins at the middle of the west edge
+  set middle [snap [expr {$die_top / 2}] 0.048]
+  place_pin -pin_name clk -layer $pin_layer_vertical_edges -location [list 0 $middle] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_layer_vertical_edges -location [list 0 [expr {$middle - 1.2}]] -force_to_die_boundary
+
+  # Assign the port groups to their edges
+  proc ports_of {pattern} {
+    lmap port [get_ports $pattern] { get_full_name $port }
+  }
+
+  proc pin_region {pattern region} {
+    set_io_pin_constraint -pin_names [ports_of $pattern] -region $region
+  }
+
+  set edge_gap 3.0
+  set ring_middle [expr {$core_margin + $ring_bottom + ($core_height - $ring_bottom) / 2}]
+  pin_region {ack_*} [format "left:%.2f-%.2f" [expr {$middle + $edge_gap}] [expr {$die_top - $edge_gap}]]
+  pin_region {rec_*} [format "left:%.2f-%.2f" $edge_gap [expr {$middle - $edge_gap}]]
+  pin_region {fch_*} [format "bottom:%.2f-%.2f" [expr {$core_margin + $west_strip_width}] [expr {$core_margin + $banks_east}]]
+  pin_region {pay_*} [format "bottom:%.2f-%.2f" [expr {$core_margin + $banks_east}] [expr {$die_right - $edge_gap}]]
+  pin_region {frm_*} [format "right:%.2f-%.2f" $edge_gap $ring_middle]
+  pin_region {cpl_*} [format "right:%.2f-%.2f" $ring_middle [expr {$die_top - $edge_gap}]]
+  pin_region {apb_* pclk presetn} [format "top:%.2f-%.2f" [expr {$core_margin + $options_east}] [expr {$core_margin + $ring_west}]]
+  pin_region {scan_*} top:*
+
+  # Place the pins, each chain's scan input beside its scan output
+  set scan_pairs {}
+  for {set i 0} {$i < $scan_chain_count} {incr i} {
+    lappend scan_pairs -group_pins [list scan_in\[$i\] scan_out\[$i\]]
+  }
+  place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
+    -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $edge_gap {*}$exclusions {*}$scan_pairs
 }
-
-proc pin_region {pattern region} {
-  set_io_pin_constraint -pin_names [ports_of $pattern] -region $region
-}
-
-set edge_gap 3.0
-set ring_middle [expr {$core_margin + $ring_bottom + ($core_height - $ring_bottom) / 2}]
-pin_region {ack_*} [format "left:%.2f-%.2f" [expr {$middle + $edge_gap}] [expr {$die_top - $edge_gap}]]
-pin_region {rec_*} [format "left:%.2f-%.2f" $edge_gap [expr {$middle - $edge_gap}]]
-pin_region {fch_*} [format "bottom:%.2f-%.2f" [expr {$core_margin + $west_strip_width}] [expr {$core_margin + $banks_east}]]
-pin_region {pay_*} [format "bottom:%.2f-%.2f" [expr {$core_margin + $banks_east}] [expr {$die_right - $edge_gap}]]
-pin_region {frm_*} [format "right:%.2f-%.2f" $edge_gap $ring_middle]
-pin_region {cpl_*} [format "right:%.2f-%.2f" $ring_middle [expr {$die_top - $edge_gap}]]
-pin_region {apb_* pclk presetn} [format "top:%.2f-%.2f" [expr {$core_margin + $options_east}] [expr {$core_margin + $ring_west}]]
-pin_region {scan_*} top:*
-
-# Place the pins, each chain's scan input beside its scan output
-set scan_pairs {}
-for {set i 0} {$i < $scan_chain_count} {incr i} {
-  lappend scan_pairs -group_pins [list scan_in\[$i\] scan_out\[$i\]]
-}
-place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
-  -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $edge_gap {*}$exclusions {*}$scan_pairs
 
 write_db $result_dir/2_1_floorplan.odb

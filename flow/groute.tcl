@@ -22,9 +22,15 @@ report_worst_slack -min
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_options]
 repair_design -slew_margin $slew_margin
 buffer_missing_ports
+
+# Repair setup again where a grade asks for it, since the hold cells take setup slack from the ports' paths
+if {[info exists setup_after_hold] && $setup_after_hold} {
+  repair_timing -setup -setup_margin $setup_margin
+  buffer_missing_ports
+}
 detailed_placement
 check_placement
 hold_net_layers [clock_trunk_nets] $clock_trunk_layers

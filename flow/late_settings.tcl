@@ -25,6 +25,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set setup_margin 10
 set hold_margin 5
 set slew_margin 10
+set routed_setup_margin 0
 
 # Routing capacity kept back for the detailed router, lower layers first
 # M5 to M7 see few pin accesses, so they keep less in hand.
@@ -117,4 +118,9 @@ proc extract_wires {spef} {
   extract_parasitics -ext_model_file $rc_rules
   write_spef $spef
   read_spef $spef
+}
+
+# A grade's own settings over these
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
 }

@@ -144,3 +144,8 @@ proc buffer_missing_ports {} {
   }
   puts "Added $added port buffers"
 }
+
+# A grade's own settings over these
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
