@@ -1,4 +1,4 @@
-# Spare cells placed by cover on the routed 1.1 layout
+# Spare cells placed by cover on a routed layout
 
 source flow/settings.tcl
 source flow/late_settings.tcl
@@ -224,26 +224,44 @@ set leaves [concat [clock_leaves clk] [clock_leaves pclk]]
 set ungated [llength [lmap leaf $leaves { if {![lindex $leaf 2]} { set leaf } else continue }]]
 puts "[llength $leaves] clock leaves driven by a buffer, $ungated of them with no clock gate above"
 
-# Sinks already added to each leaf by ECO 1
+# Sinks added to each leaf after the tree was built
+# On the 1.x layouts these are ECO 1's tag registers, hung on their leaves by
+# hand. A layout whose tree was built with every register names none.
+if {![info exists added_sink_pattern]} { set added_sink_pattern u_pipe.c?_tag_* }
 set leaf_added {}
-foreach inst [$block getInsts] {
-  if {![string match u_pipe.c?_tag_* [$inst getName]]} continue
-  dict incr leaf_added [[pin_net $inst CLK] getName]
+if {$added_sink_pattern ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match $added_sink_pattern [$inst getName]]} continue
+    dict incr leaf_added [[pin_net $inst CLK] getName]
+  }
+  puts "ECO 1 hung its registers on [dict size $leaf_added] leaves"
+} else {
+  puts "No sinks were added to the leaves after the tree was built"
 }
-puts "ECO 1 hung its registers on [dict size $leaf_added] leaves"
 
 # Find a leaf for a cluster's two registers, among sinks within reach of its point
 # An ungated leaf is taken first. A cluster in the north-centre region takes
 # a pclk leaf and any other a clk leaf, so that no chain mixes clocks.
+# Where pclk spares must be ungated, a gated pclk leaf is never taken: the
+# APB register gates stay shut while a command is busy, so a register there
+# cannot serve a fix.
+if {![info exists pclk_spares_ungated]} { set pclk_spares_ungated 0 }
+
+proc leaf_has_room {leaf} {
+  global leaf_added sinks_per_leaf pclk_spares_ungated
+  lassign $leaf net port gated sinks
+  if {$port eq "pclk" && $gated && $pclk_spares_ungated} { return 0 }
+  set name [$net getName]
+  expr {![dict exists $leaf_added $name] || [dict get $leaf_added $name] + 2 <= $sinks_per_leaf}
+}
+
 proc leaf_for {point {clock ""}} {
-  global leaves leaf_added leaf_reach sinks_per_leaf
+  global leaves leaf_added leaf_reach
   if {$clock eq ""} { set clock [expr {[region_of $point] eq "north_centre" ? "pclk" : "clk"}] }
   set best ""
   foreach leaf $leaves {
     lassign $leaf net port gated sinks
-    if {$port ne $clock} continue
-    set name [$net getName]
-    if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] + 2 > $sinks_per_leaf} continue
+    if {$port ne $clock || ![leaf_has_room $leaf]} continue
     set near [tcl::mathfunc::min {*}[lmap sink $sinks { distance $sink $point }]]
     if {$near > $leaf_reach} continue
     set cost [list $gated $near]
@@ -263,9 +281,28 @@ foreach point $cluster_points {
   lappend cluster_leaves [leaf_for $point]
 }
 
+# Find the sink nearest a point among the leaves of a clock that have room
+proc nearest_free_sink {point clock} {
+  global leaves
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net port gated sinks
+    if {$port ne $clock || ![leaf_has_room $leaf]} continue
+    foreach sink $sinks {
+      set d [distance $sink $point]
+      if {$best eq "" || $d < [lindex $best 1]} { set best [list $sink $d] }
+    }
+  }
+  if {$best eq ""} { error "no $clock leaf has room for spare registers" }
+  lindex $best 0
+}
+
 # Add clusters with registers where a register is beyond the registers' cover
 # Such a cluster starts at the worst-covered register, which is a leaf's sink,
-# and takes that register's clock.
+# and takes that register's clock. Where that register's leaf cannot take
+# spares (a clock gate drives it, or it is a gated pclk leaf), a layout that
+# allows it starts the cluster at the nearest sink of a leaf that can.
+if {![info exists cover_at_free_sink]} { set cover_at_free_sink 0 }
 foreach clock {clk pclk} {
   while {1} {
     set flop_clusters [lmap point $cluster_points leaf $cluster_leaves { if {$leaf ne "" && [lindex $leaf 1] eq $clock} { set point } else continue }]
@@ -273,6 +310,13 @@ foreach clock {clk pclk} {
     if {![llength $added]} break
     set point [lindex $added 0]
     set leaf [leaf_for $point $clock]
+    if {$leaf eq "" && $cover_at_free_sink} {
+      set register $point
+      set point [nearest_free_sink $register $clock]
+      set leaf [leaf_for $point $clock]
+      puts [format "No %s leaf with room beside the register at (%.2f, %.2f), so its cluster starts at the sink at (%.2f, %.2f), %.2f um away" \
+        $clock {*}$register {*}$point [distance $register $point]]
+    }
     if {$leaf eq ""} { error [format "no $clock leaf with room within %.1f um of the register at (%.2f, %.2f)" $leaf_reach {*}$point] }
     lappend cluster_points $point
     lappend cluster_leaves $leaf
@@ -424,7 +468,7 @@ puts [format "Spare registers lie %.2f um from their leaf's nearest sink at most
 # Stitch each cluster's two registers next to each other into a chain of its clock
 # The link that costs the least wire is taken, with every flop that a chain
 # is longer than the shortest one counted as 4 um, so that the shorter chains
-# fill first. No chain grows beyond the longest chain of the start.
+# fill first. No chain grows beyond 1,374 flops, the longest chain of 1.1.
 set chains [chain_list $::env(ECO_START_DIR)/scan_chains.txt]
 set successors {}
 for {set number 1} {$number <= $cluster_count} {incr number} {
