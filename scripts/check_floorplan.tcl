@@ -98,10 +98,44 @@ check utilization {
   set utilization [expr {$area / ($core_width * $core_height)}]
   puts [format "  utilization %.2f%% at the floorplan, %d instances" [expr {100 * $utilization}] $count]
   set problems {}
-  if {abs($utilization - 0.56) > 0.005 || $core_utilization != 0.56} {
+
+  # Hold utilization to its target only where the core is sized from it
+  if {![info exists core_fixed] && (abs($utilization - 0.56) > 0.005 || $core_utilization != 0.56)} {
     lappend problems [format "utilization %.2f%% at the floorplan, %.2f in the settings" [expr {100 * $utilization}] $core_utilization]
   }
   set problems
+}
+
+# Fixed core and die of a grade
+if {[info exists core_fixed]} {
+  check outline {
+    set problems {}
+    lassign $core_fixed fixed_width fixed_height
+    foreach value [concat $core_fixed $core_margin] {
+      if {abs($value * $dbu - round($value * $dbu)) > 1e-6} { lappend problems "$value um is off the database unit" }
+    }
+    set width [expr {round($fixed_width * $dbu)}]
+    set height [expr {round($fixed_height * $dbu)}]
+    set margin [expr {round($core_margin * $dbu)}]
+    puts [format "  core held to %.3f x %.3f um, die to %.3f x %.3f um" [microns $width] [microns $height] \
+      [microns [expr {$width + 2 * $margin}]] [microns [expr {$height + 2 * $margin}]]]
+    if {[$core dx] != $width || [$core dy] != $height} {
+      lappend problems [format "core is %.3f x %.3f um, not %.3f x %.3f um" \
+        [microns [$core dx]] [microns [$core dy]] [microns $width] [microns $height]]
+    }
+    if {[$die dx] != $width + 2 * $margin || [$die dy] != $height + 2 * $margin} {
+      lappend problems [format "die is %.3f x %.3f um, not %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] \
+        [microns [expr {$width + 2 * $margin}]] [microns [expr {$height + 2 * $margin}]]]
+    }
+    set edges [list [expr {[$core xMin] - $margin}] [expr {[$core yMin] - $margin}] \
+      [expr {[$core xMax] + $margin}] [expr {[$core yMax] + $margin}]]
+    if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $edges} {
+      lappend problems [format "die is (%s), not the core with %.3f um on each side (%s)" \
+        [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]] \
+        $core_margin [join [lmap value $edges { format %.3f [microns $value] }]]]
+    }
+    set problems
+  }
 }
 
 # Macro count, orientation, grid and core
@@ -223,6 +257,93 @@ check pin_sides {
   }
   puts "  pins by side: $counts"
   set problems
+}
+
+# Signal pins of a grade where its pins DEF puts them
+if {[info exists core_fixed]} {
+  proc pin_text {boxes} {
+    join [lmap box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      format "%s (%.3f %.3f) (%.3f %.3f)" $layer [microns $x1] [microns $y1] [microns $x2] [microns $y2]
+    }] ", "
+  }
+
+  check pin_places {
+    set channel [open $pins_def]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $dbu} {
+      error "$pins_def has no units of $dbu per micron"
+    }
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < $start} { error "no PINS section in $pins_def" }
+    set statements [split [string range $text [expr {$start + 1}] $end] ";"]
+    if {![regexp {^PINS (\d+) $} [lindex $statements 0] -> declared] || [string trim [lindex $statements end]] ne ""} {
+      error "unparsed PINS section in $pins_def"
+    }
+    set statements [lrange $statements 1 end-1]
+    if {[llength $statements] != $declared} { error "$pins_def declares $declared pins and holds [llength $statements]" }
+
+    # Read each signal pin's boxes, its shapes moved to its place
+    set expected [dict create]
+    foreach statement $statements {
+      if {![regexp {^\s*- (\S+) } $statement -> name]} { error "unparsed pin in $pins_def: [string trim $statement]" }
+      if {[regexp {\+ USE (POWER|GROUND)} $statement]} continue
+      set shapes {}
+      set boxes {}
+      foreach {-> keyword arguments} [regexp -all -inline {\+ (\w+)([^+]*)} $statement] {
+        switch -- $keyword {
+          NET - DIRECTION - USE - PORT {}
+          LAYER {
+            if {![regexp {^ (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*$} $arguments -> layer x1 y1 x2 y2]} {
+              error "unparsed shape of $name in $pins_def"
+            }
+            lappend shapes [list $layer $x1 $y1 $x2 $y2]
+          }
+          PLACED - FIXED - COVER {
+            if {![regexp {^ \( (-?\d+) (-?\d+) \) N\s*$} $arguments -> x y]} { error "$name in $pins_def is not placed facing north" }
+            foreach shape $shapes {
+              lassign $shape layer x1 y1 x2 y2
+              lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+            set shapes {}
+          }
+          default { error "$name in $pins_def has a $keyword statement" }
+        }
+      }
+      if {[llength $shapes] || ![llength $boxes]} { error "$name in $pins_def has a shape with no place" }
+      if {[dict exists $expected $name]} { error "$name is twice in $pins_def" }
+      dict set expected $name [lsort $boxes]
+    }
+    if {[dict size $expected] == 0} { error "no signal pins in $pins_def" }
+
+    # Compare the layout's pins with them
+    set problems {}
+    set held 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set boxes [lsort $boxes]
+      if {![dict exists $expected $name]} {
+        lappend problems "$name is not in $pins_def"
+      } elseif {$boxes ne [dict get $expected $name]} {
+        lappend problems "$name is at [pin_text $boxes], not [pin_text [dict get $expected $name]]"
+      } else {
+        incr held
+      }
+      dict unset expected $name
+    }
+    foreach name [dict keys $expected] { lappend problems "$name of $pins_def is missing" }
+    puts "  $held signal pins on the layer, shape and place of $pins_def"
+    set problems
+  }
 }
 
 # Follow a net through buffers and inverters to the pins it reaches
