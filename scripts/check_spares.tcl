@@ -80,13 +80,14 @@ proc cover_result {what points sites limit site_word} {
   list $figure $problems
 }
 
-# Find the clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port_of {iterm} {
+# Find the clock port behind a clock pin, and the clock gates passed on the way
+proc clock_path_of {iterm} {
   set net [$iterm getNet]
+  set gates {}
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gates] }
     }
     set drivers [lmap candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set candidate } else continue }]
     if {[llength $drivers] != 1} { return "" }
@@ -94,6 +95,7 @@ proc clock_port_of {iterm} {
     set master [[$inst getMaster] getName]
     set pin [[[lindex $drivers 0] getMTerm] getName]
     if {[regexp {^ICG} $master] && $pin eq "GCLK"} {
+      lappend gates [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "Y"} {
       set inputs [lmap candidate [$inst getITerms] { if {[$candidate isInputSignal]} { set candidate } else continue }]
@@ -104,6 +106,10 @@ proc clock_port_of {iterm} {
     }
   }
   return ""
+}
+
+proc clock_port_of {iterm} {
+  lindex [clock_path_of $iterm] 0
 }
 
 # Registers of a clock, found from its port through buffers, inverters and clock gates
@@ -451,6 +457,33 @@ measure register_pins {
   set on_pclk [llength [dict get $register_sites pclk]]
   list [format "%d spare registers (%d on clk, %d on pclk), %d open or unclocked pins" \
     $count [llength [dict get $register_sites clk]] $on_pclk [llength $problems]] [first_few $problems]
+}
+
+# Every pclk spare register hangs on a leaf with no clock gate above it
+# The APB register gates stay shut while a command is busy, so a register
+# behind one cannot serve a fix. Only a layout whose settings ask for it is
+# held to this.
+if {[info exists pclk_spares_ungated] && $pclk_spares_ungated} {
+  measure pclk_leaves {
+    set problems {}
+    set count 0
+    foreach number $numbers {
+      foreach member {flop_0 flop_1} {
+        if {![dict exists $clusters $number $member]} continue
+        set inst [dict get $clusters $number $member]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        lassign [clock_path_of $iterm] port gates
+        if {$port ne "pclk"} continue
+        incr count
+        if {[llength $gates]} {
+          lappend problems "[$inst getName] hangs on [[$iterm getNet] getName], below [join $gates {, }]"
+        }
+      }
+    }
+    if {!$count} { error "no pclk spare registers found" }
+    list "[llength $problems] of $count pclk spare registers on a leaf with a clock gate above" [first_few $problems]
+  }
 }
 
 # Spare registers drive only scan inputs, through buffers, so that no function sees them
