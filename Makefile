@@ -5,17 +5,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # A Python with the klayout module, for the GDS merge and the view check
 PYTHON_EXE ?= python3
 
-# Design files from design.json
-TOP := $(shell jq -r '.top' design.json)
-RTL_FILES := $(shell jq -r '.files[]' design.json)
-RTL_INCLUDE := $(shell jq -r '.inc[]' design.json)
-MACROS := $(shell jq -r '.macros[]' design.json)
+# Design files from design.json, or from a patched copy's
+DESIGN ?= design.json
+TOP := $(shell jq -r '.top' $(DESIGN))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
+RTL_INCLUDE := $(shell jq -r '.inc[]' $(DESIGN))
+MACROS := $(shell jq -r '.macros[]' $(DESIGN))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: fast-sources signoff-1.3 signoff-fast-lock eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -69,16 +70,37 @@ ECO2_INPUTS := $(ECO1_INPUTS) eco/eco2.patch
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) SIM_ROOT=$(ECO2)/ RTL_INCLUDE=$(ECO2)/rtl \
   RTL_FILES="$(addprefix $(ECO2)/,$(RTL_FILES))"
 
+# Release 2.0: the 1.125 GHz grade
+# The grade's sources are ECO 2's copy with grade/fast.patch applied after
+# both ECO patches. The patch also gives the copy's design.json the 888 ps
+# period, so the copy's bench runs at it. The layout is a new one, built with
+# the 1.x stages in 1.3's die and core, with 1.3's pins taken from the 1.0
+# floorplan, which every later release kept.
+FAST := $(BUILD)/fast
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+FAST_PERIOD_PS := 888
+FAST_INPUTS := $(ECO2_INPUTS) grade/fast.patch
+FAST_PINS := $(BUILD)/pnr/2_floorplan.def
+FAST_ENV := CORE_PERIOD_PS=$(FAST_PERIOD_PS) LAYOUT_SETTINGS=flow/settings_fast.tcl
+FAST_VARS = DESIGN=$(FAST)/design.json SIM_ROOT=$(FAST)/ LAYOUT_SETTINGS=flow/settings_fast.tcl LAYOUT_PINS_DEF=$(FAST_PINS)
+FAST_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST) $(FAST_VARS)
+
+# The grade's spare cells are placed on its routed layout, as in release 1.2,
+# and its finished layout and views are kept under build/fast/spares.
+FAST_SPARES := $(FAST)/spares
+FAST_SPARES_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST_SPARES) $(FAST_VARS) SYNTH_DIR=$(FAST)/synth
+
 # Tool steps
 # The equivalence include comes after the layout's, which may name a later
 # netlist for it to prove, and the ECO's include after both, whose stages it
 # reads, and the spares' include after the ECO's.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk tools/eco2.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk tools/eco2.mk tools/fast.mk,$(wildcard tools/*.mk))
 include tools/equivalence.mk
 include tools/eco1.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/fast.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -158,6 +180,23 @@ $(ECO2)/design.json: $(ECO2)/inputs.sha256
 	@echo "eco2: patched sources in $(ECO2)"
 
 eco2-sources: $(ECO2)/design.json
+
+$(FAST)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FAST_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fast: inputs changed"; fi
+
+$(FAST)/design.json: $(FAST)/inputs.sha256
+	@rm -rf $(FAST)/rtl $(FAST)/model $(FAST)/tb
+	@cp -r rtl model tb design.json $(FAST)/
+	@patch -s -p1 -d $(FAST) < eco/eco1.patch
+	@patch -s -p1 -d $(FAST) < eco/eco2.patch
+	@patch -s -p1 -d $(FAST) < grade/fast.patch
+	@jq --arg dir $(FAST)/ '.files |= map($$dir + .) | .inc |= map($$dir + .) | .model = $$dir + .model | .bench.files |= map($$dir + .) | .bench.inc |= map($$dir + .)' \
+	  $@ > $@.new && mv $@.new $@
+	@echo "fast: patched sources in $(FAST)"
+
+fast-sources: $(FAST)/design.json
 
 eco2-synth: $(ECO2)/design.json
 	@$(ECO2_MAKE) $(ECO2)/synth/$(TOP).v
@@ -270,15 +309,141 @@ eco2-masks-case: spares-layout eco2-layout scripts/mask_list.py tests/cases/mask
 
 # Sign-off of release 1.3, ECO 2 on the 1.2 layout, and the own checks on its layout
 # The 1.2 final layout is the frozen check's start.
-signoff: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco2-cases eco2-bench-cases eco2-equivalence eco2-lef-compare eco2-masks eco2-masks-case
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+signoff-1.3: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco2-cases eco2-bench-cases eco2-equivalence eco2-lef-compare eco2-masks eco2-masks-case
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1.3
+
+# Sign-off of release 2.0, the 1.125 GHz grade, and the own checks on its layout
+# The grade's frozen check starts from the 1.3 layout, whose ports, pins,
+# their order and outline it keeps, so the 1.x releases are built first.
+signoff: releases-md5 fast-layout fast-checks fast-cases fast-equivalence fast-lef-compare fast-lef-compare-case fast-seeds
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 signoff-eco2-lock: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2_lock
+
+signoff-fast-lock: fast-sources
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_fast_lock
 
 # The bench's overrun checks fail on planted faults of ECO 2's flag
 eco2-bench-cases: eco2-sources
 	@$(ECO2_MAKE) overrun-set-case overrun-reset-case
 
+# Release 2.0: the grade's bench runs, floorplan checks, abstract and the 1.x layouts
+
+# Run the twelve bench runs and the reset check on the grade's copy
+# The copy's design.json gives the 888 ps period, which the sub-make passes
+# to every run.
+fast-sim: $(FAST)/design.json
+	@$(FAST_MAKE) sim
+
+fast-sim-verilator: $(FAST)/design.json
+	@$(FAST_MAKE) sim-verilator
+
+fast-xcheck: $(FAST)/design.json
+	@$(FAST_MAKE) xcheck
+
+# Seed runs of test=random and test=sameconn in Verilator
+FAST_SEEDS ?= 50
+FAST_SEED_JOBS := 4
+FAST_SEED_LIMIT := 300
+FAST_SEED_TESTS := random sameconn
+FAST_SEED_BENCH := $(FAST)/sim/verilator/rtx_tb
+
+fast-seeds: $(FAST)/design.json scripts/bench_seeds.sh
+	@$(FAST_MAKE) $(FAST_SEED_BENCH)
+	@bash scripts/bench_seeds.sh $(FAST_SEED_BENCH) $(FAST)/sim/seeds \
+	  "$$(jq -r '.clocks[0].period_ns' $(FAST)/design.json)" $(FAST_SEEDS) $(FAST_SEED_JOBS) $(FAST_SEED_LIMIT) $(FAST_SEED_TESTS)
+
+# See the seed runs fail on a stand-in bench
+# Seed 2 prints BENCH FAIL before its BENCH PASS and seed 3 outlasts the
+# limit, so exactly two of three runs must fail.
+FAST_SEEDS_CASE_DIR := $(FAST)/sim/seeds_case
+
+fast-seeds-case: scripts/bench_seeds.sh
+	@rm -rf $(FAST_SEEDS_CASE_DIR) && mkdir -p $(FAST_SEEDS_CASE_DIR)
+	@printf '%s\n' '#!/bin/sh' 'case "$$2" in' \
+	  '  +seed=2) echo "BENCH FAIL: cycle 10: planted"; echo "BENCH PASS" ;;' \
+	  '  +seed=3) sleep 10; echo "BENCH PASS" ;;' \
+	  '  *) echo "BENCH PASS" ;;' 'esac' > $(FAST_SEEDS_CASE_DIR)/bench
+	@chmod +x $(FAST_SEEDS_CASE_DIR)/bench
+	@bash scripts/bench_seeds.sh $(FAST_SEEDS_CASE_DIR)/bench $(FAST_SEEDS_CASE_DIR)/logs 0.888 3 4 2 random \
+	  > $(FAST_SEEDS_CASE_DIR)/seeds.log 2>&1; status=$$?; \
+	  cat $(FAST_SEEDS_CASE_DIR)/seeds.log; \
+	  test $$status -ne 0 || { echo "fast-seeds-case: the seed runs passed a failing bench" >&2; exit 1; }; \
+	  test "$$(tail -n 1 $(FAST_SEEDS_CASE_DIR)/seeds.log)" = "1 passed, 2 failed" || \
+	    { echo "fast-seeds-case: the seed runs did not fail exactly the two planted seeds" >&2; exit 1; }; \
+	  echo "fast-seeds-case: the seed runs failed the two planted seeds, as they should"
+
+.PHONY: fast-sim fast-sim-verilator fast-xcheck fast-seeds fast-seeds-case
+
+# Check items of the grade and its planted faults
+# Utilization is only reported on the grade's fixed core, so no fault can fail it.
+FAST_PNR_CHECKS = $(filter-out utilization,$(PNR_CHECKS)) outline pin_places
+FAST_PNR_FAULTS := tests/cases/check_floorplan_fast_faults.tcl
+
+# Hold the grade's placed layout to its fixed outline and pins
+fast-pnr-check: $(FAST)/design.json $(FAST_PINS)
+	@$(FAST_MAKE) pnr-check
+
+# See every grade check fail on its planted fault
+fast-pnr-check-case: $(FAST)/design.json $(FAST_PINS) $(FAST_PNR_FAULTS)
+	@$(FAST_MAKE) pnr-check-case PNR_CHECKS="$(FAST_PNR_CHECKS)" PNR_FAULTS=$(FAST_PNR_FAULTS)
+
+.PHONY: fast-pnr-check fast-pnr-check-case
+
+# Compare the grade's hand-off abstract with release 1.3's
+# The obstructions are only listed, because the new layout may change them.
+fast-lef-compare: eco2-layout fast-layout scripts/lef_compare.py
+	@python3 scripts/lef_compare.py --before $(ECO2)/handoff/$(TOP).lef --after $(FAST_SPARES)/handoff/$(TOP).lef
+
+# See the comparison fail on 1.3's abstract with one pin moved by 0.048 um
+FAST_LEF_CASE := $(FAST)/lef_case
+FAST_LEF_CASE_PIN := ack_conn[0]
+
+fast-lef-compare-case: eco2-layout scripts/lef_compare.py
+	@mkdir -p $(FAST_LEF_CASE)
+	@awk -v pin='$(FAST_LEF_CASE_PIN)' '$$1 == "PIN" { name = $$2 } name == pin && $$1 == "RECT" && !moved { $$3 += 0.048; $$5 += 0.048; moved = 1 } { print } END { exit !moved }' \
+	  $(ECO2)/handoff/$(TOP).lef > $(FAST_LEF_CASE)/moved.lef || { echo "fast-lef-compare-case: no shape of pin $(FAST_LEF_CASE_PIN) to move" >&2; exit 1; }
+	@if python3 scripts/lef_compare.py --before $(ECO2)/handoff/$(TOP).lef --after $(FAST_LEF_CASE)/moved.lef > $(FAST_LEF_CASE)/moved.log 2>&1; then \
+	  cat $(FAST_LEF_CASE)/moved.log; echo "fast-lef-compare-case: the comparison passed a moved pin" >&2; exit 1; \
+	fi
+	@grep -A2 "FAIL pins" $(FAST_LEF_CASE)/moved.log
+	@grep -q "FAIL pins" $(FAST_LEF_CASE)/moved.log || { echo "fast-lef-compare-case: the comparison failed, but not on the pins" >&2; exit 1; }
+	@echo "fast-lef-compare-case: the comparison failed the moved pin, as it should"
+
+# Hold the 1.x final DEFs to their released MD5 sums
+# The sums and paths stand in one file, read by both targets below.
+RELEASES_MD5 := signoff/releases.md5
+RELEASES_MD5_FILES = awk '!/^\#/ { print $$2 }' $(CURDIR)/$(RELEASES_MD5)
+RELEASES_MD5_CHECK = cd $(1) && files=$$($(RELEASES_MD5_FILES)) && test -n "$$files" && \
+  md5sum $$files && md5sum --strict -c $(CURDIR)/$(RELEASES_MD5)
+
+releases-md5: final eco1-layout spares-layout eco2-layout $(RELEASES_MD5)
+	@$(call RELEASES_MD5_CHECK,$(BUILD)) || { echo "releases-md5: FAIL, a 1.x final DEF is missing or changed" >&2; exit 1; }
+	@echo "releases-md5: PASS, the final DEFs of releases 1.0 to 1.3 keep their sums"
+
+# See the check fail on a copy of 1.3's final DEF with one byte changed
+# The other releases' DEFs are linked, not copied, to save 400 MB.
+RELEASES_MD5_CASE := $(abspath $(BUILD))/releases_md5_case
+RELEASES_MD5_CASE_FILE := eco2/final/$(TOP).def
+
+releases-md5-case: final eco1-layout spares-layout eco2-layout $(RELEASES_MD5)
+	@rm -rf $(RELEASES_MD5_CASE)
+	@for file in $$($(RELEASES_MD5_FILES)); do \
+	  mkdir -p $(RELEASES_MD5_CASE)/$$(dirname $$file) && ln -s $(abspath $(BUILD))/$$file $(RELEASES_MD5_CASE)/$$file || exit 1; \
+	done
+	@rm $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE)
+	@cp $(BUILD)/$(RELEASES_MD5_CASE_FILE) $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE)
+	@printf 'X' | dd of=$(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE) bs=1 seek=0 conv=notrunc status=none
+	@! cmp -s $(BUILD)/$(RELEASES_MD5_CASE_FILE) $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE) || { echo "releases-md5-case: the copy did not change" >&2; exit 1; }
+	@if ( $(call RELEASES_MD5_CHECK,$(RELEASES_MD5_CASE)) ) > $(RELEASES_MD5_CASE)/check.log 2>&1; then \
+	  cat $(RELEASES_MD5_CASE)/check.log; echo "releases-md5-case: the check passed a changed DEF" >&2; exit 1; \
+	fi
+	@cat $(RELEASES_MD5_CASE)/check.log
+	@grep -qx "$(RELEASES_MD5_CASE_FILE): FAILED" $(RELEASES_MD5_CASE)/check.log || { echo "releases-md5-case: the check failed, but not on the changed DEF" >&2; exit 1; }
+	@echo "releases-md5-case: the check failed the changed DEF, as it should"
+
+.PHONY: fast-lef-compare fast-lef-compare-case releases-md5 releases-md5-case
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock eco2-bench-cases place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock signoff-fast-lock eco2-bench-cases place pnr-check-case equivalence signoff-early
