@@ -46,8 +46,19 @@ fast-classes: fast-final
 fast-checks: fast-layout fast-pnr-check
 	@$(FAST_LAYOUT_MAKE) layout-checks spares-check feeds-check xcheck
 
-fast-cases: fast-layout fast-pnr-check-case
+fast-cases: fast-layout fast-pnr-check-case fast-spares-pclk-case fast-seeds-case releases-md5-case
 	@$(FAST_LAYOUT_MAKE) layout-cases spares-check-case xcheck-case reopen-case staging-hold-case overrun-set-case overrun-reset-case
+
+# See the spare check fail a pclk spare register moved to a gated pclk leaf
+FAST_SPARES_CASE := tests/cases/check_spares_fast_faults.tcl
+
+fast-spares-pclk-case: fast-layout scripts/check_spares.tcl $(FAST_SPARES_CASE)
+	@$(FAST_SPARES_ENV) CHECK_FAULTS=$(FAST_SPARES_CASE) $(PNR) -exit scripts/check_spares.tcl > $(FAST_SPARES_PNR)/6_spares_pclk_case.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_spares|spares fault)' $(FAST_SPARES_PNR)/6_spares_pclk_case.log; \
+	  test $$status -ne 0 || { echo "fast-spares-pclk-case: the check passed a pclk spare register on a gated leaf" >&2; exit 1; }; \
+	  grep -q '^FAIL pclk_leaves:' $(FAST_SPARES_PNR)/6_spares_pclk_case.log || { echo "fast-spares-pclk-case: the check missed the gated leaf" >&2; exit 1; }; \
+	  test $$(grep -c '^FAIL' $(FAST_SPARES_PNR)/6_spares_pclk_case.log) -eq 1 || { echo "fast-spares-pclk-case: an item failed that no fault was planted for" >&2; exit 1; }; \
+	  echo "fast-spares-pclk-case: the check failed the pclk spare register on a gated leaf, as it should"
 
 # Prove the grade's final netlist equal to its RTL
 fast-equivalence: fast-layout
@@ -60,4 +71,4 @@ fast-picture: fast-layout flow/eco1_picture.tcl
 	  $(PNR_OPENROAD) -threads 8 -gui -exit flow/eco1_picture.tcl > $(FAST_SPARES_PNR)/fast_picture.log 2>&1 || { tail -30 $(FAST_SPARES_PNR)/fast_picture.log; exit 1; }
 	@grep "Marked" $(FAST_SPARES_PNR)/fast_picture.log
 
-.PHONY: fast-checks fast-cases fast-equivalence fast-picture
+.PHONY: fast-checks fast-cases fast-spares-pclk-case fast-equivalence fast-picture
