@@ -155,6 +155,24 @@ runs compare their figures with it.
      - 0
      - 0 (DRC deck on 168 of 837 windows, and seeds 1 to 8)
      - 46,158
+   * - `fast_trial_1 <fast_trial_1.rst>`_
+     - the 1.125 GHz grade: release 1.3's RTL at 888 ps, routed, timing ECO
+       (layout timing at SS)
+     - -41.1
+     - -308
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 45,758 at global route
+   * - `fast_trial_2 to fast_trial_6 <fast_trial_2.rst>`_
+     - the grade's RTL patch and repair settings, routed, timing ECO, last
+       run fast_trial_6 (layout timing at SS)
+     - +9.7
+     - 0.0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 45,427
 
 Records of runs that did not build a layout:
 
