@@ -81,7 +81,7 @@ FAST_CONFIG := signoff/$(TOP)_fast.toml
 FAST_PERIOD_PS := 888
 FAST_INPUTS := $(ECO2_INPUTS) grade/fast.patch
 FAST_PINS := $(BUILD)/pnr/2_floorplan.def
-FAST_ENV := CORE_PERIOD_PS=$(FAST_PERIOD_PS) LAYOUT_SETTINGS=flow/settings_fast.tcl
+FAST_ENV = CORE_PERIOD_PS=$(FAST_PERIOD_PS) LAYOUT_SETTINGS=flow/settings_fast.tcl LAYOUT_PINS_DEF=$(FAST_PINS)
 FAST_VARS = DESIGN=$(FAST)/design.json SIM_ROOT=$(FAST)/ LAYOUT_SETTINGS=flow/settings_fast.tcl LAYOUT_PINS_DEF=$(FAST_PINS)
 FAST_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST) $(FAST_VARS)
 

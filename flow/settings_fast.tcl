@@ -9,8 +9,9 @@ set pins_def $::env(LAYOUT_PINS_DEF)
 # Hold repair on global and detailed routes
 # Hold repair pads only the ends that miss the hold margin, and setup is
 # repaired again after it. Padded further, the payload input bits took two
-# or three delay cells each in run fast_trial_1, 57 ps of hold slack at FF
-# that the routed timing then read as setup misses of 41 to 44 ps at SS.
+# or three delay cells each in runs fast_trial_1 and fast_trial_2, up to
+# 57 ps of hold slack at FF that the routed timing then read as setup misses
+# of 41 to 44 ps at SS.
 set eco_hold_missed_only 1
 set setup_after_hold 1
 
@@ -23,15 +24,16 @@ set eco_rounds 2
 
 # Setup margin of the timing ECO, and port buffers
 # The ECO aims 10 ps past zero, since fast_trial_5 met setup by 0.2 ps, and
-# the ports take SLVT buffers, since the RVT buffer was 51 ps of that path.
+# the ports take SLVT buffers, since the RVT buffer was 51 ps of that path
+# (fast_trial_6).
 set routed_setup_margin 10
 set port_buffer_master BUFx4_ASAP7_75t_SL
 
-# Hold margin of the repairs
-# The layout's fast corner also takes the slow corner's aging derate on late
-# cells, about 7 ps more hold on a capture clock than sign-off sees, so a
-# margin of 2 ps is kept in place of 5. With 5, the ECO padded 300 ends that
-# met hold, and the payload input bits among them missed setup by 36 ps.
+# Hold margin of the repairs, set after the late settings
+# With 5 ps the ECO padded 300 ends that met hold, and the payload input bits
+# among them missed setup by 36 ps (fast_trial_3). With 2 ps, sign-off read
+# +0.7 ps of hold at FF on a payload input bit and +16.7 ps of setup at SS
+# (signoff_fast_1).
 if {[info exists hold_margin]} {
   set hold_margin 2
 }
