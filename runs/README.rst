@@ -173,6 +173,15 @@ runs compare their figures with it.
      - 0
      - 0
      - 45,427
+   * - `signoff_fast_1 <signoff_fast_1.rst>`_
+     - the grade's layout with its spare cells, whole sign-off (FAIL on
+       record alone, before the first recording run)
+     - +16.7
+     - 0.0
+     - +0.7 (func and shift, FF)
+     - 0
+     - 0 (DRC deck on the default draw)
+     - 45,563
 
 Records of runs that did not build a layout:
 
