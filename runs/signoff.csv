@@ -44,6 +44,21 @@ rangiora_rtx_eco2,setup_slack_ns,0.033259
 rangiora_rtx_eco2,synth_cells,72233
 rangiora_rtx_eco2,timed_endpoints,86936
 rangiora_rtx_eco2,wire_length_um,731393
+rangiora_rtx_fast,bench_ack_interval_cycles,2
+rangiora_rtx_fast,bench_ack_to_fetch_cycles,9
+rangiora_rtx_fast,cell_area_um2,15458.2
+rangiora_rtx_fast,core_area_um2,77128
+rangiora_rtx_fast,die_area_um2,79552
+rangiora_rtx_fast,excepted_endpoints,708
+rangiora_rtx_fast,exceptions,12
+rangiora_rtx_fast,hold_slack_ns,0.000748
+rangiora_rtx_fast,max_delays_ns,0.888
+rangiora_rtx_fast,period_ns,0.888
+rangiora_rtx_fast,power_mw,93.4221
+rangiora_rtx_fast,setup_slack_ns,0.016694
+rangiora_rtx_fast,synth_cells,72086
+rangiora_rtx_fast,timed_endpoints,86934
+rangiora_rtx_fast,wire_length_um,723763
 rangiora_rtx_spares,bench_ack_interval_cycles,2
 rangiora_rtx_spares,bench_ack_to_fetch_cycles,9
 rangiora_rtx_spares,cell_area_um2,16054
