@@ -514,3 +514,69 @@ detour. The set term leaves the not-full terms of the append enable through
 the cluster's own OR2, since the netlist has no ``append_full`` net. For one
 ``pclk`` cycle at the start of a core reset ``CMD`` can read overrun 0 before
 its reads end with ``pslverr``, which the interface specification states.
+
+Grade review (release 2.0)
+--------------------------
+
+The plan of release 2.0, which closes the block of release 1.3 at 1.125 GHz
+in a new layout, was reviewed against the requirements and the 1.3 design by
+working cases through it. The table gives the cases found, the fix now in the
+design and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A stage added to close the clock, or a register put at a pin, makes
+       ``fch_valid`` rise ten cycles after acceptance. The interface
+       specification and the locked bench's latency case require nine.
+     - high
+     - No stage is added and no register is put at a pin.
+     - test=latency (``ack_to_fetch_cycles`` 9) on the grade's RTL at 888 ps
+       in both simulators and in the sign-off command's bench and gatesim
+       checks, and ``bench_max_ack_to_fetch_cycles`` in run release_2_0
+   * - G2
+     - A stage added in C1 to C4 or at the group comparators moves a macro
+       access out of its phase, since the scoreboard is written only when
+       ``~phase & c4_valid`` and the record banks are read only in phase 1.
+     - high
+     - Every macro keeps its phase of 1.3. U1, U2, the group comparators
+       and the bank address close by logic alone and needed no change.
+     - the twelve bench runs (test=sameconn with back-to-back events on one
+       connection, test=workload at 2.000 cycles per event), seeds 1 to 50
+       of test=random and test=sameconn (``make fast-seeds``), and the
+       equivalence proof
+   * - G3
+     - The 1.x floorplan sizes the core from 56% utilization and stops when
+       it is more than half a point off. Left to size the core, it would
+       grow the die and move the pins.
+     - high
+     - The grade's own floorplan settings take the core and die of 1.3 as
+       fixed, copy every signal pin from the 1.0 floorplan and report the
+       utilization.
+     - ``make fast-pnr-check`` (outline and pin places) and its planted
+       case, and the sign-off command's frozen check, which keeps the ports,
+       pins, pin order and outline of 1.3's final DEF
+   * - G4
+     - A change to the base RTL near the scoreboard's C4 register would stop
+       ECO 1's patch from applying.
+     - medium
+     - One grade patch is applied after ``eco/eco2.patch``, and ``rtl/``
+       and both ECO patches stay unchanged.
+     - the sign-off command's lock check (locked ECO patches and bench), and
+       ``make releases-md5``, in which the final DEFs of 1.0 to 1.3 keep
+       their sums on the same checkout, with its planted case
+   * - G5
+     - The slack after placement, before the tree and repair, misleads. In
+       run route_1 it was -82.4 ps placed and +32.5 ps after the tree and
+       repair.
+     - medium
+     - The -44 ps gate at which a trial is routed is read after the tree and
+       repair.
+     - run fast_trial_1 (-179.5 ps placed, kept for reference, and
+       -34.96 ps after the tree and repair, so the trial was routed)

@@ -8,7 +8,8 @@ and completions from the transmit pipeline, asks the host DMA engine for the
 payload of each lost FPDU, and returns the framed FPDUs and the released
 completions to the transmit pipeline. The chip reaches it through an APB
 slave and its scan pins. The block is closed flat on ASAP7 at 1.0 GHz to the
-long-life grade and contains 13 SRAM macros and 110,329 placed cells besides
+long-life grade, and at 1.125 GHz in release 2.0 (section Changes from
+release 1.3). It contains 13 SRAM macros and 110,329 placed cells besides
 fill and taps in release 1.2 (run release_1_2): the 108,746 of release 1.0
 (run signoff_1), 205 added by ECO 1 in release 1.1 and 1,378 added with the
 spare cells in release 1.2. The behaviour at the ports
@@ -751,6 +752,136 @@ run eco2_trial):
   later fix that needs a free-running ``pclk`` register has none left, and one
   that needs a gated ``pclk`` register has cluster 23's pair alone.
 
+Changes from release 1.3
+------------------------
+
+Release 2.0 is the block of release 1.3 closed at 1.125 GHz in a new layout
+(specification, section Release 2.0: the 1.125 GHz grade). Its ports,
+registers, cycles and behaviour are those of 1.3, and ``ID`` reads
+0x52545802, so the steps of section Software serve both. It takes the slot of
+1.3 in the chip floorplan, and the only change that you make in the chip is
+the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk``
+     - 1.0 GHz (1,000 ps)
+     - 1.125 GHz (888 ps)
+   * - ``pclk`` and scan shift
+     - 100 MHz
+     - the same
+   * - Pins, with their layers, shapes, places and order
+     - section Pins
+     - the same
+   * - Abstract outline and M7 supply straps
+     - sections Outline and Power
+     - the same
+   * - Scan pins and test steps
+     - section Scan
+     - the same, with the chain list of 2.0
+   * - APB, registers and ``ID``
+     - 0x52545802
+     - the same
+   * - External delay of each port
+     - section Port timing
+     - the same in picoseconds
+
+The block keeps 112 ps less of each cycle for itself (specification, section
+Period budget at 888 ps), and your logic on the other side of each port must
+meet the same external delay in the shorter cycle. The block's constraints
+bound the reset pins and the clock crossings to 888 ps in place of 1 ns. The
+block's clock tree is new, so the figures that section Clocks gives for
+balancing your tree are those of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the registers
+     - Release 1.2, tree kept by 1.3 (release_1_2)
+     - Release 2.0 (release_2_0)
+   * - Mean arrival, SS and FF
+     - 258.4 ps, 165.2 ps
+     - 254.3 ps, 164.9 ps
+   * - Insertion delay, SS and FF
+     - 296.6 ps, 186.3 ps
+     - 292.0 ps, 187.9 ps
+   * - Skew, SS and FF
+     - 43.7 ps, 24.7 ps
+     - 48.4 ps, 30.6 ps
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-layout`` writes the views of release 2.0 under
+``build/fast/spares/handoff/`` from its final layout, with the same file
+names and contents as in section Hand-off views, and ``make fast-checks``
+compares them with that layout and with each other. ``make fast-lef-compare``
+holds the outline, every signal pin and the supply pins of the abstract equal
+to 1.3's and lists the obstructions. Every other view is new, since the
+cells, the wires and the timing are the grade's own. The SDC gives ``clk`` at
+888 ps. The 16 scan chains keep their clocks but are stitched
+anew, so a test program needs the chain list of 2.0, which ``make
+fast-layout`` writes to ``build/fast/spares/pnr/scan_chains.txt``.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The power is that of the sustained workload at the typical corner, with the
+SRAM macros from their Liberty views and the specification's macro power. The
+feed points are those of section Power, so your M8 straps stay where they
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release_1_3)
+     - Release 2.0 (release_2_0)
+   * - Power on the sustained workload, TT
+     - 86.43 mW
+     - 93.42 mW
+   * - of which in the SRAM macros
+     - 68.02 mW
+     - 72.45 mW
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 0.91%, 1.12%
+
+Both are estimates, because the macros' views are typical only and the
+activity comes from a simulation without cell delays.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of release 1.2 places the clusters on the grade's finished
+layout, with the same cluster contents, names, tie nets and dont_touch, so
+the steps of section Spare cells apply. No spare is used. The cluster table
+of that section is release 1.2's, and the clusters of 2.0 are listed in
+``build/fast/spares/pnr/spares_clusters.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (release_2_0)
+   * - Clusters, with registers
+     - 67, 43
+   * - Spare cells, ties included
+     - 1,158
+   * - Register pairs on ``pclk``, and pairs behind a clock gate
+     - 2, 26
+   * - Worst gate cover (limit 40 um)
+     - 34.78 um
+   * - Worst register cover, ``clk`` and ``pclk`` (limit 60 um)
+     - 51.89 um, 39.37 um
+
+Every ``pclk`` spare register of 2.0 hangs on a leaf with no clock gate above
+it, so it is free-running.
+
 Changes from release 1.2
 ------------------------
 
@@ -825,9 +956,10 @@ spares-layout`` builds release 1.2 (its views under ``build/spares/handoff``)
 and ``make signoff-1.2`` signs it off, ``make eco1-layout`` builds release
 1.1 (its views under ``build/eco1/handoff``) and ``make signoff-1.1`` signs
 it off, and ``make final handoff`` builds release 1.0 (views under
-``build/handoff``) and ``make signoff-1.0`` signs it off. ``make signoff``
-builds all four, since each release starts from the routed layout of the one
-before, and signs off release 1.3.
+``build/handoff``) and ``make signoff-1.0`` signs it off. ``make
+eco2-layout`` builds all four, since each release starts from the routed
+layout of the one before, and ``make signoff-1.3`` signs off release 1.3.
+``make signoff`` builds them too and signs off release 2.0.
 
 Changes from release 1.0
 ------------------------

@@ -8,6 +8,11 @@ that payload again as an MPA FPDU and holds back send completions until the
 cumulative ACK covers them. This document gives what you see at the ports and
 registers, with enough detail to build a checker from it.
 
+Release 2.0, the 1.125 GHz grade, has the same ports, registers, cycles and
+behaviour as release 1.3, and ``ID`` reads 0x52545802, so this specification
+holds for it as written. Its ``clk`` runs at 1.125 GHz (888 ps) in place of
+1.0 GHz.
+
 Clocks and resets
 -----------------
 

@@ -1,6 +1,196 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``rangiora_rtx`` is commit 582f7fa. It is the
+block of release 1.3, with ECO 1 and ECO 2, closed in a new layout at
+1.125 GHz, with ``clk`` at 888 ps (specification, section Release 2.0: the
+1.125 GHz grade). At one ACK event every two cycles it takes 563 M events per
+second, 1.3% above the 555.6 M/s of SACK ACKs without timestamps that a
+400 GbE port can deliver, where 1.3 takes 500 M/s. Its ports, registers,
+cycles and behaviour are those of 1.3, ``ID`` reads 0x52545802, and its die,
+core, pins and macro places are 1.3's, so it takes the slot of 1.3 in the
+chip floorplan. Releases 1.0 to 1.3 stay the 1.0 GHz product. ``make
+signoff`` builds 1.0 to 1.3 and then 2.0 from a clean checkout.
+
+The release was signed off by run release_2_0. ``make signoff
+SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit, and
+then ``signoff run signoff/rangiora_rtx_fast.toml --release`` ran on the same
+build. The first passed 29 checks with the lock and the frozen
+outline judged, and wrote the recorded figures of ``rangiora_rtx_fast``. The
+release run on that build, which compares the recorded figures, had passed
+every check that had ended when the release was handed in (run release_2_0
+lists them); its verdict is not recorded, and it stays an open item below.
+
+The limits are those of release 1.3, except that the ``clk`` period and the
+longest maximum delay, which bounds the reset pins and the clock crossings,
+are both 888 ps (``signoff/rangiora_rtx_fast.limits.toml``).
+
+Worst slack of run release_2_0, with the grade, in ps, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 2.0
+     - Hold, 2.0
+     - Setup, 1.3
+     - Hold, 1.3
+   * - func
+     - SS
+     - +16.7
+     - +8.9
+     - +33.3
+     - +28.7
+   * - func
+     - TT
+     - +112.4
+     - +7.9
+     - +164.0
+     - +15.8
+   * - func
+     - FF
+     - +149.5
+     - +0.7
+     - +217.2
+     - +8.5
+   * - shift
+     - SS
+     - +657.4
+     - +8.9
+     - +757.4
+     - +28.7
+   * - shift
+     - TT
+     - +739.0
+     - +7.9
+     - +843.2
+     - +15.8
+   * - shift
+     - FF
+     - +776.9
+     - +0.7
+     - +885.3
+     - +8.5
+
+The frozen check starts from release 1.3's final DEF and keeps the ports,
+the pins, their order and the outline, which the run found unchanged.
+
+Against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release_1_3)
+     - Release 2.0 (release_2_0)
+   * - Instances after synthesis (sign-off's count)
+     - 72,233
+     - 72,086
+   * - Placed cells besides fill and taps
+     - 110,329
+     - 100,078
+   * - Utilization after layout
+     - not reported
+     - 59.07%
+   * - Die area
+     - 79,552 um²
+     - 79,552 um²
+   * - ``clk`` skew and insertion at SS (own check)
+     - 43.7 ps, 296.6 ps
+     - 48.4 ps, 292.0 ps
+   * - SLVT share
+     - 4.92%
+     - 12.88%
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 0.91%, 1.12%
+   * - Power on the sustained workload, TT
+     - 86.43 mW
+     - 93.42 mW
+   * - ACK interval, ACK to fetch (test=workload, test=latency)
+     - 2.000 cycles, 9 cycles
+     - 2.000 cycles, 9 cycles
+   * - Coverage, lines and branches
+     - 99.47%, 97.55%
+     - 99.05%, 96.98%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 4.52 ps, 4.55 ps
+     - 2.24 ps, 2.35 ps
+   * - Spare cells used, gate cover, register cover ``clk`` and ``pclk``
+     - 13; 45.25, 48.71 and 133.65 um
+     - 0; 34.78, 51.89 and
+       39.37 um
+   * - DRC
+     - clean on 168 of 837 windows in each draw
+     - pass on the default draw (168 of 837 windows) and seeds 4 to 6 (run release_2_0); LVS to cell pins
+
+Changes from release 1.3:
+
+- ``clk`` runs at 888 ps. The constraints take the core period from
+  ``CORE_PERIOD_PS``, which the grade sets to 888 and which is 1000 when
+  unset, so the 1.x builds are unchanged.
+- ``grade/fast.patch``, applied to a copy after both ECO patches, changes the
+  framer in three places: the payload input's beat register gates open from
+  registered terms, the payload length and options request counters select
+  their next count late, and ``frm_ready`` selects a recirculation of the
+  output register instead of driving its gate. No port's cycles and no
+  macro's phase change.
+- The layout is new, from the 1.x stage scripts with the grade's settings:
+  the core of 1.3 fixed and every pin copied from the 1.0 floorplan, hold
+  repair on the routes padding only the ends that miss, a hold margin of
+  2 ps, two timing ECO rounds with a 10 ps setup margin, and SLVT port
+  buffers.
+- The spare clusters of release 1.2 are placed on the new layout, with every
+  ``pclk`` spare register on an ungated leaf.
+- ``make signoff`` signs off release 2.0 on ``signoff/rangiora_rtx_fast.toml``,
+  and ``make signoff-1.3`` release 1.3. ``make releases-md5`` holds the final
+  DEFs of 1.0 to 1.3 to their released MD5 sums, and CI runs the lock, design
+  and bench checks of the grade's configuration as well.
+
+The hand-off views are built from the 2.0 layout by ``make fast-layout``
+under ``build/fast/spares/handoff/`` and checked by ``make fast-checks``.
+``make fast-lef-compare`` finds the outline, the signal pins and the supply
+pins of the abstract equal to 1.3's. The integration notes, section Changes
+from release 1.3, give what changes in the chip, the power and the spare
+cells.
+
+The design's own weaknesses listed for release 1.3 below carry over to
+release 2.0, since the function is 1.3's. The open items of release 2.0 are
+these:
+
+- DRC ran on 168 of the die's 837 windows in each draw: the default draw of
+  the recording run and seeds 4 to 6 on the same build, all clean. Seeds 1,
+  2, 3, 7 and 8 were not run to the end on the release build, and the
+  report does not name the windows, so their union is not known.
+- ``make signoff-1.3`` was not run on the release build. The 1.x final DEFs
+  of that build kept their MD5 sums (``make releases-md5``, part of ``make
+  signoff``), so their layouts are those signed off in release 1.3.
+- The release run's verdict is not recorded (run release_2_0).
+- The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
+  the cells' pins and extracted no device.
+- The hold slack at FF is +0.7 ps, on payload input bits into the framer's
+  beat registers, against +8.5 ps in release 1.3. The grade's hold repair
+  keeps a margin of 2 ps so that these inputs keep their setup slack.
+- The SRAM macros' timing comes from typical-only views with the grade's
+  derate, and their power from those views and the specification's macro
+  power, so the macro paths, power and IR drop are estimates.
+- The RTL check rests 257 of 63,033 compare points on random cycles (CRC
+  state bits in the framer), as the report notes.
+- No spare cell of release 2.0 is used or tested. 26 of the 43 register
+  pairs hang on leaves behind a clock gate, and the two ``pclk`` pairs on
+  ungated leaves.
+- The seeds at 888 ps (1 to 50 of test=random and test=sameconn) ran in
+  Verilator only, and the twelve bench runs in both simulators.
+- The whole sign-off does not run in CI, only the lock, design and bench
+  checks of the grade's configuration beside those of the 1.x releases.
+
 Release 1.3
 -----------
 

@@ -9,7 +9,8 @@ payload of each lost MPA FPDU, frames that payload again and holds back send
 completions until the cumulative ACK covers them.
 
 The block, ``rangiora_rtx``, is hardened as one level and closed flat on
-ASAP7 at 1.0 GHz to the long-life grade. It contains 13 SRAM macros and, in
+ASAP7 at 1.0 GHz to the long-life grade, and in release 2.0 at 1.125 GHz
+(section Release 2.0: the 1.125 GHz grade). It contains 13 SRAM macros and, in
 release 1.0, 72,345 standard-cell instances after synthesis, where the
 requirements estimate about 50,000. The ports, the registers and the behaviour
 that you see at them are given in the interface specification. This document
@@ -1657,3 +1658,269 @@ order, the outline, the placement, the base layers and the clock tree. Its
 goals hold cells added, removed, resized and moved to 0, and record the nets
 rerouted. The crossing is listed as a synchronizer from ``spare_38_flop_0``,
 the flag register's name in the final netlist.
+
+Release 2.0: the 1.125 GHz grade
+--------------------------------
+
+Release 2.0 is the block of release 1.3, with ECO 1 and ECO 2, closed in a
+new layout at 1.125 GHz. Its ports, registers and cycles are those of 1.3,
+and so are its die, core, pins and macro places, so it takes the slot of 1.3
+in the chip floorplan. Releases 1.0 to 1.3 stay the 1.0 GHz product, and make
+still builds each of them as released.
+
+Rate
+~~~~
+
+A 400 GbE port can deliver 555.6 M SACK ACKs per second from a peer that does
+not negotiate timestamps. Such an ACK on IPv4 with one SACK block is a 70-byte
+frame, which takes 90 bytes or 720 bits on the wire with the preamble and the
+gap. At one event every two cycles this needs a clock of 1.111 GHz. Releases
+1.0 to 1.3 take 500 M/s, which covers the 490 M/s of timestamped SACK ACKs
+(section Throughput) but not the others.
+
+Release 2.0 runs ``clk`` at 888 ps, which is 1.125 GHz rounded down to the
+picosecond. It takes 563 M events per second, 1.3% above the need (1.25% at
+exactly 1.125 GHz). The cycle counts of section Throughput are unchanged, so
+every other rate there grows with the clock in the same proportion.
+
+What stays
+~~~~~~~~~~
+
+The function and the cycle behaviour of release 1.3 hold at every port, as
+the interface specification gives them. ``fch_valid`` rises nine cycles
+after acceptance, an event accepted eight or more cycles after an append sees
+the record, and records are written in even cycles. No stage is added and no
+register is put at a pin. Every macro is read and written in the cycles that
+it has in release 1.3 (section Pipeline). The testbench and the model of
+release 1.3 therefore judge 2.0 unchanged.
+
+The timing grade, the power grid, the clock tree rules and the spare cell
+rules of release 1.2 carry over. The locked limits differ from those of 1.3
+only in the ``clk`` period and in the longest maximum delay, which bounds the
+reset pins and the clock crossings to one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - ``clk`` period, setup at SS, 0.63 V and 100 C with 5% OCV and 4% aging
+     - 888 ps (1.0 ns in 1.x), 30 ps uncertainty, slack >= 0, reset pins and
+       crossings at most 888 ps
+   * - Hold at SS, TT and FF, both modes
+     - 10 ps uncertainty, slack >= 0
+   * - Port budgets, ``pclk`` and scan shift
+     - the external delays of 1.x (next section), APB 4 ns, ``pclk`` and
+       shift at 100 MHz
+   * - Maximum transition, ``clk`` skew and insertion delay
+     - 120 ps data and 60 ps clock, 80 ps and 350 ps, clock nets above the
+       leaf buffers on M5 to M7
+   * - SLVT share of instances (own check), instances
+     - at most 35%, 100,000
+   * - Static IR drop, signal layers
+     - 2% per rail, M1 to M7 (routing on M2 to M7)
+   * - Die and core
+     - die 263.304 x 302.130 um (79,552 um², limit 79,553 um²), core
+       258.984 x 297.810 um, pins and pin order of 1.3
+   * - ACK events, ACK to fetch request
+     - 2 cycles per event, 10 cycles in the limits and 9 in the interface
+
+Period budget at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is computed as in section Period budget, with the same derated
+register and macro figures. From 888 ps less 30 ps of uncertainty, 858 ps
+are left, so every path loses 112 ps against the 1.0 GHz figure. Port paths
+count from the mean clock arrival at the registers, with the derated register
+setup (15 ps) or clock to output (86 ps) and the port's external delay, given
+in parentheses. The APB and shift budgets do not depend on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, stage or port
+     - At 1.0 GHz
+     - At 888 ps
+   * - register to register, in cycles 1 (event register to normalizer
+       register), 3 (U1), 5 (group comparators) and 8 (record comparators)
+     - 869 ps
+     - 757 ps
+   * - register to macro, in cycles 1 (event register to scoreboard and
+       coarse index), 4 (U2 to scoreboard write) and 6 (group register to
+       record banks)
+     - 827 ps
+     - 715 ps
+   * - macro to register, in cycles 2 (macros to read register) and 7
+       (banks to bank register)
+     - 706 ps
+     - 594 ps
+   * - cycle 0, ``ack_`` pins to event register, and ``fch_ready``, in
+       (450 ps)
+     - 505 ps
+     - 393 ps
+   * - ``rec_`` and ``cpl_ready`` in (400 ps)
+     - 555 ps
+     - 443 ps
+   * - ``pay_`` in (550 ps)
+     - 405 ps
+     - 293 ps
+   * - ``frm_ready`` in (500 ps)
+     - 455 ps
+     - 343 ps
+   * - cycle 9, output register to ``fch_`` pins, and ``ack_ready``, out
+       (450 ps)
+     - 434 ps
+     - 322 ps
+   * - ``cpl_`` and ``rec_ready`` out (400 ps)
+     - 484 ps
+     - 372 ps
+   * - ``frm_`` out (500 ps)
+     - 384 ps
+     - 272 ps
+   * - ``pay_ready`` out (550 ps)
+     - 334 ps
+     - 222 ps
+
+U1 built plainly is estimated at 790 ps and would not fit in 757 ps, so its
+carry-save compare is kept. The routed layout of release 2.0 meets the clock
+with +16.7 ps of setup slack at SS (run release_2_0).
+
+RTL changes
+~~~~~~~~~~~
+
+Run fast_trial_1 laid out the RTL of release 1.3 at 888 ps in the core, pins
+and macro places of 1.3. After the tree and repair at SS it missed by
+34.96 ps on 18 endpoints, all in the framer's payload input (the placed
+figure with ideal clocks, -179.5 ps, is for reference only). Routed, it ended
+at -41.1 ps on ``pay_data[313]`` to ``beat_data[313]``, a path that carried
+two hold delay cells. ``grade/fast.patch`` makes three changes in the framer.
+Make applies it to a copy after ``eco/eco1.patch`` and ``eco/eco2.patch``.
+The patch also sets the copy's ``clk`` period to 888 ps, at which the
+testbench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path class and run
+   * - In the payload input (``rtx_pay_input``), the clock gates of the
+       front and spare beat registers are enabled from registered terms alone (the
+       port's registered ready and the staging and spare flags), so no
+       payload pin reaches a gate enable. The registers are also loaded
+       while the port is ready and no beat arrives, with their valid flags
+       left clear, and no consumer reads a beat register whose flag is clear.
+     - Payload in. ``pay_first`` to the front beat register's gate enable
+       had -34.8 ps after the tree and repair in fast_trial_1, because the
+       gate's clock arrives about 143 ps before the registers' and its setup
+       is 47 ps.
+   * - In the counters of the payload length queue (``rtx_pay_input``) and
+       of the options request queue (``rtx_framer_options``), the next count
+       and the full flag are computed from the registered count alone and
+       selected late by the push (from ``pay_valid`` and ``pay_first``) and
+       the take.
+     - Payload in. ``pay_first`` to ``queue_full`` had -16.6 ps and to the
+       request count -15.8 ps in fast_trial_1.
+   * - In the framer output (``rtx_framer_output``), the output register's
+       gate opens from registered terms (the spill flag or a beat to send), and
+       ``frm_ready`` selects a recirculation of the output register instead
+       of driving the gate's enable. The spill register's gate opens on
+       every beat sent, and the spill flag is set only when the output is
+       stalled.
+     - ``frm_ready`` into the spill clock gate, +36.3 ps after the tree in
+       fast_trial_1 and -30.9 ps on the routed layout of fast_trial_2.
+
+Each change keeps the cycles of every port and the phase of every macro. The
+twelve testbench runs pass at 888 ps in both simulators, with
+``ack_to_fetch_cycles`` 9 and ``ack_interval_cycles`` 2.000. The scoreboard
+loop through U1 and U2, the group and record comparators, the bank address,
+the CRC and the marker closed without a change, each with positive slack at
+SS after the tree and repair in every trial. In fast_trial_1 the scoreboard
+loop had +13.2 ps, the group compare +52.4 ps, the record compare +21.8 ps,
+the CRC +13.2 ps and the marker +29.9 ps. ``make fast-classes`` reports the
+worst path of each class after the tree and on the finished layout.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade runs the stage scripts of 1.x, with ``flow/settings_fast.tcl``
+sourced after the 1.x settings and late settings. The macros keep their
+places of 1.3, since no path's wire called for a move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reason
+     - Run
+   * - The core is given (258.984 x 297.810 um), and every signal pin's
+       layer, shape and place is copied from the 1.0 floorplan.
+       Utilization is reported, not used to size the core.
+     - The 1.x floorplan sizes the core from 56% utilization and stops
+       beyond half a point, so the die would grow and the pins would move.
+     - 55.98% at the floorplan in fast_trial_2
+   * - Hold repair on the global and detailed routes pads only the ends that
+       miss the hold margin, and setup is repaired again after it.
+     - The payload input bits took two or three delay cells each, 57 ps of
+       hold slack at FF, which routed timing read as setup misses of 41 to
+       44 ps at SS.
+     - fast_trial_1 to fast_trial_3
+   * - Hold margin of the repairs 2 ps instead of 5 ps.
+     - At 5 ps the ECO padded 300 ends that met hold, and the payload input
+       bits among them missed setup by 36 ps. At 2 ps sign-off read +0.7 ps
+       of hold at FF (signoff_fast_1).
+     - fast_trial_3, fast_trial_4
+   * - Two timing ECO rounds on the routed design.
+     - The ECO met setup by its own estimates and missed by 40 ps on
+       extraction.
+     - fast_trial_4
+   * - ECO setup margin 10 ps, and SLVT port buffers.
+     - Setup was met by 0.2 ps, and the RVT port buffer was 51 ps of the
+       worst path.
+     - fast_trial_5, fast_trial_6
+
+The spare stage of release 1.2 then places the clusters on the grade's
+finished layout, under ``build/fast/spares``. Its ``pclk`` spare registers
+take ungated leaves alone, because one behind an APB register gate cannot
+serve a fix while a command is busy (design review, case F3). A register
+cover cluster starts at the nearest leaf with room, because the grade's
+worst-covered ``clk`` register hangs on a leaf that its row's clock gate
+drives directly.
+
+Build and sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-sources`` writes the patched copy under ``build/fast``. The
+constraints take the core period from ``CORE_PERIOD_PS``, which the grade
+sets to 888 and which is 1000 when unset, so the 1.x flow is unchanged.
+``make signoff`` builds 1.0 to 1.3 first and holds their final DEFs to their
+released MD5 sums (``make releases-md5``), because the grade's frozen check
+starts from the 1.3 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make fast-layout``
+     - synthesis of the copy, the grade's layout, the spare stage, and the
+       finished layout and its views under ``build/fast/spares``
+   * - ``make fast-checks``, ``make fast-cases``, ``make fast-equivalence``
+     - the project's own checks, the floorplan check among them, their
+       planted cases, and the proof of the final netlist against the RTL
+   * - ``make fast-lef-compare``, ``make fast-lef-compare-case``
+     - the abstract against 1.3's (outline, pins and supplies equal), and the
+       same on 1.3's abstract with one pin moved, which must fail
+   * - ``make fast-seeds``
+     - seeds 1 to 50 of test=random and test=sameconn at 888 ps
+   * - ``make signoff``
+     - all of the above, then the sign-off run of release 2.0
+   * - ``make signoff-1.3`` to ``make signoff-1.0``
+     - the sign-off of the 1.x releases on their own layouts
+
+The configuration ``signoff/rangiora_rtx_fast.toml`` includes the grade's
+locked limits and passes ``CORE_PERIOD_PS`` to both modes. CI runs its lock,
+design and bench checks (``make signoff-fast-lock``). Its frozen start is
+release 1.3's final DEF, and it keeps the ports, the pins, their order and
+the outline, so the sign-off command itself judges that 2.0 keeps the ports,
+pin shapes and places, die and core of 1.3. The placement and the clock tree
+are new and are not kept.

@@ -10,8 +10,9 @@ parasitics; overflow is the global router's and DRC the router's own check.
 Area is the design area that the layout reports, macros included.
 ``signoff.csv`` holds the main figures of the latest whole sign-off run of
 each configuration, ``rangiora_rtx`` for release 1.0, ``rangiora_rtx_eco1``
-for release 1.1, ``rangiora_rtx_spares`` for release 1.2 and
-``rangiora_rtx_eco2`` for release 1.3. It is written by the sign-off command
+for release 1.1, ``rangiora_rtx_spares`` for release 1.2,
+``rangiora_rtx_eco2`` for release 1.3 and ``rangiora_rtx_fast`` for release
+2.0. It is written by the sign-off command
 under ``make signoff SIGNOFF_FLAGS=--record`` (``make signoff-1.2``, ``make
 signoff-1.1`` and ``make signoff-1.0`` for the earlier releases), and later
 runs compare their figures with it.
@@ -181,6 +182,15 @@ runs compare their figures with it.
      - +0.7 (func and shift, FF)
      - 0
      - 0 (DRC deck on the default draw)
+     - 45,563
+   * - `release_2_0 <release_2_0.rst>`_
+     - release 2.0 (582f7fa) from a clean checkout, recording run SIGNOFF
+       PASS; release run not recorded to its verdict
+     - +16.7
+     - 0.0
+     - +0.7 (func and shift, FF)
+     - 0
+     - 0 (default draw and seeds 4 to 6)
      - 45,563
 
 Records of runs that did not build a layout:
