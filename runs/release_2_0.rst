@@ -83,8 +83,8 @@ fetch and 2 cycles per ACK event. They are committed in
 Release run
 -----------
 
-The release run started on the same build after the recording run. When the
-release was handed in it had passed every check that had ended, and its
+The release run started on the same build after the recording run. When this record was
+written it had passed every check that had ended, and its
 verdict, its DRC draw and its comparison with the recorded figures were not
 yet reported, so the release run's result is not recorded::
 
