@@ -6,8 +6,10 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_ENV := LAYOUT_NETLIST=$(PNR_NETLIST) LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(PNR_DIR)
-# A grade's floorplan takes its pins from the layout that LAYOUT_PINS_DEF names
+# A grade's floorplan takes its pins from the layout that LAYOUT_PINS_DEF names,
+# and the compact outline writes them in the order of LAYOUT_PIN_ORDER_DEF's
 LAYOUT_PINS_DEF ?=
+LAYOUT_PIN_ORDER_DEF ?=
 PNR_COMMON := flow/settings.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 
 # Run one stage script, its log beside its checkpoint
@@ -23,7 +25,7 @@ endef
 # Warnings of a constraint that names no port, pin, cell, net or clock, or has an empty list
 PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*(not found|does nothing|nothing is named)
 
-$(eval $(call pnr_stage,2_1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(LAYOUT_PINS_DEF)))
+$(eval $(call pnr_stage,2_1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(LAYOUT_PINS_DEF) $(LAYOUT_PIN_ORDER_DEF)))
 $(eval $(call pnr_stage,2_2_pdn,flow/pdn.tcl,$(PNR_DIR)/2_1_floorplan.odb))
 $(eval $(call pnr_stage,2_3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_2_pdn.odb))
 $(eval $(call pnr_stage,3_1_global_place,flow/place.tcl,$(PNR_DIR)/2_3_scan_swap.odb))
