@@ -16,7 +16,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: fast-sources signoff-1.3 signoff-fast-lock eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: fast-sources signoff-1.3 signoff-2.0 signoff-compact-lock signoff-compact-early signoff-fast-lock eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -90,17 +90,37 @@ FAST_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST) $(FAST_VARS)
 FAST_SPARES := $(FAST)/spares
 FAST_SPARES_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST_SPARES) $(FAST_VARS) SYNTH_DIR=$(FAST)/synth
 
+# Release 3.0: release 1.3's block at 1.0 GHz in the compact outline
+# The design is ECO 2's patched copy and its synthesized netlist, as for the
+# 1.3 proofs. The layout is a new one, built with the 1.x stages in a core
+# sized from 65% utilization, with 1.3's pins written in 1.3's order along
+# each edge from 1.3's final DEF, and the spare cells placed on it as in
+# release 1.2, with release 2.0's spare settings.
+COMPACT ?= $(BUILD)/compact
+COMPACT_SETTINGS ?= flow/settings_compact.tcl
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
+COMPACT_PIN_ORDER ?= $(ECO2)/final/$(TOP).def
+COMPACT_ENV = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER)
+COMPACT_VARS = SIM_ROOT=$(ECO2)/ RTL_INCLUDE=$(ECO2)/rtl RTL_FILES="$(addprefix $(ECO2)/,$(RTL_FILES))" \
+  SYNTH_DIR=$(ECO2)/synth LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER) \
+  FEEDS=signoff/$(TOP)_compact.feeds.toml
+# A trial may name another folder in COMPACT, which the sub-makes must not take for their own
+COMPACT_MAKE = $(COMPACT_ENV) $(MAKE) --no-print-directory BUILD=$(COMPACT) COMPACT=$(COMPACT)/compact $(COMPACT_VARS)
+COMPACT_SPARES = $(COMPACT)/spares
+COMPACT_SPARES_MAKE = $(COMPACT_ENV) $(MAKE) --no-print-directory BUILD=$(COMPACT_SPARES) COMPACT=$(COMPACT_SPARES)/compact $(COMPACT_VARS)
+
 # Tool steps
 # The equivalence include comes after the layout's, which may name a later
 # netlist for it to prove, and the ECO's include after both, whose stages it
 # reads, and the spares' include after the ECO's.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk tools/eco2.mk tools/fast.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/synth.mk tools/equivalence.mk tools/eco1.mk tools/spares.mk tools/eco2.mk tools/fast.mk tools/compact.mk,$(wildcard tools/*.mk))
 include tools/equivalence.mk
 include tools/eco1.mk
 include tools/spares.mk
 include tools/eco2.mk
 include tools/fast.mk
+include tools/compact.mk
 -include model/protocol/model.mk
 
 # Stand-ins until the simulator's and the layout's make includes exist
@@ -315,14 +335,28 @@ signoff-1.3: final handoff eco1-layout spares-layout eco2-layout eco2-checks eco
 # Sign-off of release 2.0, the 1.125 GHz grade, and the own checks on its layout
 # The grade's frozen check starts from the 1.3 layout, whose ports, pins,
 # their order and outline it keeps, so the 1.x releases are built first.
-signoff: releases-md5 fast-layout fast-checks fast-cases fast-equivalence fast-lef-compare fast-lef-compare-case fast-seeds
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+signoff-2.0: releases-md5 fast-layout fast-checks fast-cases fast-equivalence fast-lef-compare fast-lef-compare-case fast-seeds
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2.0
+
+# Sign-off of release 3.0, the compact outline, and the own checks on its layout
+# Its frozen check starts from the 1.3 layout, whose ports and pin order it
+# keeps, and the release sums hold the 1.0 to 2.0 layouts, so all of them
+# are built first.
+signoff: releases-md5 compact-layout compact-checks compact-cases compact-equivalence compact-lef-compare
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 signoff-eco2-lock: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2_lock
 
 signoff-fast-lock: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_fast_lock
+
+signoff-compact-lock: eco2-sources
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_compact_lock
+
+# Release 3.0's constraints and taps on its placed layout
+signoff-compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT)/pnr/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_compact_early
 
 # The bench's overrun checks fail on planted faults of ECO 2's flag
 eco2-bench-cases: eco2-sources
@@ -411,37 +445,42 @@ fast-lef-compare-case: eco2-layout scripts/lef_compare.py
 	@grep -q "FAIL pins" $(FAST_LEF_CASE)/moved.log || { echo "fast-lef-compare-case: the comparison failed, but not on the pins" >&2; exit 1; }
 	@echo "fast-lef-compare-case: the comparison failed the moved pin, as it should"
 
-# Hold the 1.x final DEFs to their released MD5 sums
-# The sums and paths stand in one file, read by both targets below.
+# Hold the final DEFs of releases 1.0 to 2.0 to their released MD5 sums
+# The sums and paths stand in one file, read by both targets below. Release
+# 3.0 is built with files that so far only 2.0 read (the pins input, the
+# spare settings), so 2.0's DEF is held too.
 RELEASES_MD5 := signoff/releases.md5
 RELEASES_MD5_FILES = awk '!/^\#/ { print $$2 }' $(CURDIR)/$(RELEASES_MD5)
 RELEASES_MD5_CHECK = cd $(1) && files=$$($(RELEASES_MD5_FILES)) && test -n "$$files" && \
   md5sum $$files && md5sum --strict -c $(CURDIR)/$(RELEASES_MD5)
 
-releases-md5: final eco1-layout spares-layout eco2-layout $(RELEASES_MD5)
-	@$(call RELEASES_MD5_CHECK,$(BUILD)) || { echo "releases-md5: FAIL, a 1.x final DEF is missing or changed" >&2; exit 1; }
-	@echo "releases-md5: PASS, the final DEFs of releases 1.0 to 1.3 keep their sums"
+releases-md5: final eco1-layout spares-layout eco2-layout fast-layout $(RELEASES_MD5)
+	@$(call RELEASES_MD5_CHECK,$(BUILD)) || { echo "releases-md5: FAIL, a released final DEF is missing or changed" >&2; exit 1; }
+	@echo "releases-md5: PASS, the final DEFs of releases 1.0 to 2.0 keep their sums"
 
-# See the check fail on a copy of 1.3's final DEF with one byte changed
+# See the check fail on a copy of 1.3's final DEF, then of 2.0's, with one byte changed
 # The other releases' DEFs are linked, not copied, to save 400 MB.
 RELEASES_MD5_CASE := $(abspath $(BUILD))/releases_md5_case
-RELEASES_MD5_CASE_FILE := eco2/final/$(TOP).def
+RELEASES_MD5_CASE_FILES := eco2/final/$(TOP).def fast/spares/final/$(TOP).def
 
-releases-md5-case: final eco1-layout spares-layout eco2-layout $(RELEASES_MD5)
-	@rm -rf $(RELEASES_MD5_CASE)
-	@for file in $$($(RELEASES_MD5_FILES)); do \
-	  mkdir -p $(RELEASES_MD5_CASE)/$$(dirname $$file) && ln -s $(abspath $(BUILD))/$$file $(RELEASES_MD5_CASE)/$$file || exit 1; \
+releases-md5-case: final eco1-layout spares-layout eco2-layout fast-layout $(RELEASES_MD5)
+	@for planted in $(RELEASES_MD5_CASE_FILES); do \
+	  rm -rf $(RELEASES_MD5_CASE); \
+	  for file in $$($(RELEASES_MD5_FILES)); do \
+	    mkdir -p $(RELEASES_MD5_CASE)/$$(dirname $$file) && ln -s $(abspath $(BUILD))/$$file $(RELEASES_MD5_CASE)/$$file || exit 1; \
+	  done; \
+	  rm $(RELEASES_MD5_CASE)/$$planted; \
+	  cp $(BUILD)/$$planted $(RELEASES_MD5_CASE)/$$planted; \
+	  printf 'X' | dd of=$(RELEASES_MD5_CASE)/$$planted bs=1 seek=0 conv=notrunc status=none; \
+	  ! cmp -s $(BUILD)/$$planted $(RELEASES_MD5_CASE)/$$planted || { echo "releases-md5-case: the copy of $$planted did not change" >&2; exit 1; }; \
+	  if ( $(call RELEASES_MD5_CHECK,$(RELEASES_MD5_CASE)) ) > $(RELEASES_MD5_CASE)/check.log 2>&1; then \
+	    cat $(RELEASES_MD5_CASE)/check.log; echo "releases-md5-case: the check passed a changed $$planted" >&2; exit 1; \
+	  fi; \
+	  grep ': FAILED' $(RELEASES_MD5_CASE)/check.log; \
+	  grep -qx "$$planted: FAILED" $(RELEASES_MD5_CASE)/check.log || { echo "releases-md5-case: the check failed, but not on the changed $$planted" >&2; exit 1; }; \
+	  test $$(grep -c ': FAILED' $(RELEASES_MD5_CASE)/check.log) -eq 1 || { echo "releases-md5-case: the check failed a DEF that was not changed" >&2; exit 1; }; \
+	  echo "releases-md5-case: the check failed the changed $$planted, as it should"; \
 	done
-	@rm $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE)
-	@cp $(BUILD)/$(RELEASES_MD5_CASE_FILE) $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE)
-	@printf 'X' | dd of=$(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE) bs=1 seek=0 conv=notrunc status=none
-	@! cmp -s $(BUILD)/$(RELEASES_MD5_CASE_FILE) $(RELEASES_MD5_CASE)/$(RELEASES_MD5_CASE_FILE) || { echo "releases-md5-case: the copy did not change" >&2; exit 1; }
-	@if ( $(call RELEASES_MD5_CHECK,$(RELEASES_MD5_CASE)) ) > $(RELEASES_MD5_CASE)/check.log 2>&1; then \
-	  cat $(RELEASES_MD5_CASE)/check.log; echo "releases-md5-case: the check passed a changed DEF" >&2; exit 1; \
-	fi
-	@cat $(RELEASES_MD5_CASE)/check.log
-	@grep -qx "$(RELEASES_MD5_CASE_FILE): FAILED" $(RELEASES_MD5_CASE)/check.log || { echo "releases-md5-case: the check failed, but not on the changed DEF" >&2; exit 1; }
-	@echo "releases-md5-case: the check failed the changed DEF, as it should"
 
 .PHONY: fast-lef-compare fast-lef-compare-case releases-md5 releases-md5-case
 

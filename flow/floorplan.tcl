@@ -257,6 +257,12 @@ puts [format "Utilization %.2f%% with scan flops and taps" [expr {100 * $utiliza
 if {![info exists core_fixed] && abs($utilization - $core_utilization) > 0.005} {
   error [format "utilization %.4f misses %.2f" $utilization $core_utilization]
 }
+if {[info exists die_area_goal]} {
+  set die_area [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
+  puts [format "Die %.3f x %.3f um, %.1f um2 against the goal of %.1f um2" [expr {$core_width + 2 * $core_margin}] \
+    [expr {$core_height + 2 * $core_margin}] $die_area $die_area_goal]
+  if {$die_area > $die_area_goal} { error [format "die area %.1f um2 is over the goal of %.1f um2" $die_area $die_area_goal] }
+}
 
 # Close the edge stretches that macros sit flush against
 set exclusions {}
@@ -276,7 +282,79 @@ foreach inst [concat $record_banks $ring_macros $table_macros $staging_macros $o
 }
 
 # Take the pins of an earlier layout where a grade names one
-if {[info exists pins_def]} {
+if {[info exists pin_order_def]} {
+  source flow/pin_order.tcl
+
+  # Write the pins of an earlier layout in its order along each edge, each
+  # run of pins on a stretch of the edge that the settings give. A run's pins
+  # are spread evenly over its stretch on the layer's tracks, at no fewer
+  # tracks apart than the pins rule, and keep their layer, shape and inset.
+  set pins [read_pins_def $pin_order_def]
+  set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL"} { set bterm } else continue }]]
+  if {[llength $pins] != $ports} { error "[llength $pins] pins in $pin_order_def for $ports signal ports" }
+  set edge_gap 3.0
+  lassign $pin_track_vertical_edges offset pitch
+  set middle [expr {$offset + [snap [expr {$die_top / 2 - $offset}] $pitch]}]
+  set written 0
+  foreach edge {west south east north} {
+    if {$edge in {west east}} {
+      set along y
+      lassign $pin_track_vertical_edges offset pitch
+    } else {
+      set along x
+      lassign $pin_track_horizontal_edges offset pitch
+    }
+    set order [lsort -real -index 1 [lmap pin $pins {
+      if {[dict get $pin edge] ne $edge} continue
+      list $pin [dict get $pin $along]
+    }]]
+    set order [lmap entry $order { lindex $entry 0 }]
+    if {![dict exists $pin_stretches $edge]} { error "no pin stretches for the $edge edge" }
+    set index 0
+    foreach {pattern first last} [dict get $pin_stretches $edge] {
+      set start [expr $first]
+      set end [expr $last]
+      set run {}
+      while {$index < [llength $order] && [regexp $pattern [dict get [lindex $order $index] name]]} {
+        lappend run [lindex $order $index]
+        incr index
+      }
+      if {![llength $run]} { error "no $edge pin matches $pattern at place $index of the order" }
+      set count [llength $run]
+      set step [expr {$count > 1 ? floor(($end - $start) / ($count - 1) / $pitch + 1e-6) : $pin_min_distance}]
+      if {$step < $pin_min_distance} {
+        error [format "%d %s pins on %.3f to %.3f um are fewer than %d tracks apart" $count $edge $start $end $pin_min_distance]
+      }
+      set position [expr {$offset + ceil(($start - $offset) / $pitch - 1e-6) * $pitch}]
+      foreach pin $run {
+        set bterm [$block findBTerm [dict get $pin name]]
+        if {$bterm eq "NULL"} { error "the pin [dict get $pin name] of $pin_order_def is no port of the netlist" }
+        set place [expr {round($position * $dbu)}]
+        set inset [dict get $pin inset]
+        switch $edge {
+          west  { set x $inset; set y $place }
+          east  { set x [expr {round($die_right * $dbu) - $inset}]; set y $place }
+          south { set x $place; set y $inset }
+          north { set x $place; set y [expr {round($die_top * $dbu) - $inset}] }
+        }
+        lassign [dict get $pin shape] x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$db getTech] findLayer [dict get $pin layer]] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus [string map {FIXED FIRM} [dict get $pin status]]
+        set position [expr {$position + $step * $pitch}]
+        incr written
+      }
+      if {$position - $step * $pitch > $end + 1e-6} { error "the $edge pins matching $pattern run past $end um" }
+      puts [format "  %-5s %-28s %4d pins, %8.3f to %8.3f um, %d tracks apart" $edge $pattern $count \
+        [expr {$position - $count * $step * $pitch}] [expr {$position - $step * $pitch}] [expr {int($step)}]]
+    }
+    if {$index != [llength $order]} {
+      error "[expr {[llength $order] - $index}] $edge pins from [dict get [lindex $order $index] name] on match no stretch"
+    }
+  }
+  if {$written != $ports} { error "wrote $written pins for $ports signal ports" }
+  puts "Wrote $written pins in the order of $pin_order_def"
+} elseif {[info exists pins_def]} {
   set channel [open $pins_def]
   set text [read $channel]
   close $channel

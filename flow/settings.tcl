@@ -35,6 +35,8 @@ set thread_count 8
 
 # Floorplan
 set core_utilization 0.56
+# The floorplan check holds the layout's utilization at the floorplan to this target
+set utilization_target 0.56
 set core_aspect 1.15
 # The core margin is a whole number of rows, sites and M4 tracks, so that macros
 # placed from the core edge keep their pins on tracks.

@@ -99,9 +99,12 @@ check utilization {
   puts [format "  utilization %.2f%% at the floorplan, %d instances" [expr {100 * $utilization}] $count]
   set problems {}
 
-  # Hold utilization to its target only where the core is sized from it
-  if {![info exists core_fixed] && (abs($utilization - 0.56) > 0.005 || $core_utilization != 0.56)} {
-    lappend problems [format "utilization %.2f%% at the floorplan, %.2f in the settings" [expr {100 * $utilization}] $core_utilization]
+  # Hold utilization to the level's target only where the core is sized from it
+  # The target stands in the level's settings: 56% for 1.x, 65% for the
+  # compact outline, which may rise above it to keep the die in its goal.
+  if {![info exists core_fixed] && (abs($utilization - $core_utilization) > 0.005 || $core_utilization < $utilization_target)} {
+    lappend problems [format "utilization %.2f%% at the floorplan, %.2f in the settings, target %.2f" \
+      [expr {100 * $utilization}] $core_utilization $utilization_target]
   }
   set problems
 }
@@ -133,6 +136,30 @@ if {[info exists core_fixed]} {
       lappend problems [format "die is (%s), not the core with %.3f um on each side (%s)" \
         [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]] \
         $core_margin [join [lmap value $edges { format %.3f [microns $value] }]]]
+    }
+    set problems
+  }
+}
+
+# Compact outline: the die within its goal, and the core with the margin on each side
+if {[info exists die_area_goal]} {
+  check outline {
+    set problems {}
+    set margin [expr {round($core_margin * $dbu)}]
+    set area [expr {$die_width * $die_height}]
+    puts [format "  die %.3f x %.3f um, %.1f um2 against the goal of %.1f um2" $die_width $die_height $area $die_area_goal]
+    if {$area > $die_area_goal} { lappend problems [format "die area %.1f um2 is over the goal of %.1f um2" $area $die_area_goal] }
+    set edges [list [expr {[$core xMin] - $margin}] [expr {[$core yMin] - $margin}] \
+      [expr {[$core xMax] + $margin}] [expr {[$core yMax] + $margin}]]
+    if {[$die xMin] != 0 || [$die yMin] != 0 || [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $edges} {
+      lappend problems [format "die is (%s), not the core with %.3f um on each side from the origin (%s)" \
+        [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]] \
+        $core_margin [join [lmap value $edges { format %.3f [microns $value] }]]]
+    }
+    set row [expr {round($row_height * $dbu)}]
+    set sites [expr {round(2 * $site_width * $dbu)}]
+    if {[$core dx] % $sites || [$core dy] % $row} {
+      lappend problems [format "core %.3f x %.3f um is off the grid of two sites and one row" $core_width $core_height]
     }
     set problems
   }
@@ -342,6 +369,71 @@ if {[info exists core_fixed]} {
     }
     foreach name [dict keys $expected] { lappend problems "$name of $pins_def is missing" }
     puts "  $held signal pins on the layer, shape and place of $pins_def"
+    set problems
+  }
+}
+
+# Pin order of the compact outline: every edge in the order of the earlier
+# layout, each pin on its layer, shape and inset, on its layer's tracks, and
+# no two pins of an edge fewer tracks apart than the pins rule
+if {[info exists pin_order_def]} {
+  source flow/pin_order.tcl
+
+  check pin_order {
+    set problems {}
+    set expected [read_pins_def $pin_order_def]
+    set tracks [dict create west $pin_track_vertical_edges east $pin_track_vertical_edges \
+      south $pin_track_horizontal_edges north $pin_track_horizontal_edges]
+    set found [dict create west {} south {} east {} north {}]
+    set reference [dict create west {} south {} east {} north {}]
+    foreach pin $expected {
+      dict lappend reference [dict get $pin edge] [list [dict get $pin name] [dict get $pin [expr {[dict get $pin edge] in {west east} ? "y" : "x"}]]]
+      set bterm [$block findBTerm [dict get $pin name]]
+      if {$bterm eq "NULL"} { lappend problems "[dict get $pin name] of $pin_order_def is no port"; continue }
+      set bpins [$bterm getBPins]
+      if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+        lappend problems "[dict get $pin name] has [llength $bpins] pins, not one shape"
+        continue
+      }
+      set box [lindex [[lindex $bpins 0] getBoxes] 0]
+      set edge [pin_side $bterm]
+      if {[llength $edge] != 1} { lappend problems "[dict get $pin name] is on the edges '$edge'"; continue }
+      if {$edge ne [dict get $pin edge]} { lappend problems "[dict get $pin name] is on the $edge edge, not [dict get $pin edge]" }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [dict get $pin shape] x1 y1 x2 y2
+      if {[[$box getTechLayer] getName] ne [dict get $pin layer] || [$box xMin] - $x != $x1 || [$box yMin] - $y != $y1 \
+          || [$box xMax] - $x != $x2 || [$box yMax] - $y != $y2} {
+        lappend problems "[dict get $pin name] is not on [dict get $pin layer] with the shape ([dict get $pin shape])"
+      }
+      set inset [dict get [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]] $edge]
+      if {$inset != [dict get $pin inset]} { lappend problems "[dict get $pin name] sits [microns $inset] um inside the $edge edge" }
+      set along [expr {$edge in {west east} ? $y : $x}]
+      lassign [dict get $tracks $edge] offset pitch
+      if {($along - round($offset * $dbu)) % round($pitch * $dbu)} {
+        lappend problems [format "%s at %.3f um is off the %s tracks" [dict get $pin name] [microns $along] [dict get $pin layer]]
+      }
+      dict lappend found $edge [list [dict get $pin name] $along]
+    }
+    set closest {}
+    foreach edge {west south east north} {
+      set order [lmap entry [lsort -integer -index 1 [dict get $found $edge]] { lindex $entry 0 }]
+      set wanted [lmap entry [lsort -integer -index 1 [dict get $reference $edge]] { lindex $entry 0 }]
+      if {$order ne $wanted} {
+        for {set i 0} {$i < [llength $wanted] && [lindex $order $i] eq [lindex $wanted $i]} {incr i} {}
+        lappend problems "the $edge edge leaves the order at place $i: [lindex $order $i] where [lindex $wanted $i] stood"
+      }
+      lassign [dict get $tracks $edge] offset pitch
+      set places [lsort -integer [lmap entry [dict get $found $edge] { lindex $entry 1 }]]
+      foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+        set apart [expr {($b - $a) / round($pitch * $dbu)}]
+        if {![llength $closest] || $apart < $closest} { set closest $apart }
+        if {$apart < $pin_min_distance} { lappend problems [format "two %s pins at %.3f um are %d tracks apart" $edge [microns $a] $apart] }
+      }
+      puts "  $edge: [llength $order] pins, in the order of $pin_order_def: [expr {$order eq $wanted}]"
+    }
+    puts "  closest pins: $closest tracks apart"
     set problems
   }
 }

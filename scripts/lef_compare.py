@@ -161,6 +161,69 @@ def pin_differences(before, after):
     return lines
 
 
+def port_rects(pin):
+    """Layer and rectangle of each port shape of a pin, as numbers."""
+    rects = []
+    for item in pin["ports"]:
+        layer = item[0].split(" LAYER ", 1)[1]
+        if item[1] != "RECT":
+            raise LefError(f"a pin shape is a {item[1]}, not a RECT")
+        rects.append((layer, tuple(item[2:6])))
+    return rects
+
+
+def pin_edges(outline, pins):
+    """Each signal pin's edge and place along it, from its shapes and the outline's size."""
+    width, _, height = outline["SIZE"][:3]
+    edges = {}
+    for name, pin in pins.items():
+        rects = port_rects(pin)
+        if len(rects) != 1:
+            raise LefError(f"pin {name} has {len(rects)} shapes, not one")
+        _, (x1, y1, x2, y2) = rects[0]
+        touching = [edge for edge, hit in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0), ("north", y2 >= height)) if hit]
+        if len(touching) != 1:
+            raise LefError(f"pin {name} touches the edges {touching or 'none'}")
+        edge = touching[0]
+        edges[name] = (edge, (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2)
+    return edges
+
+
+def order_differences(before, after, outline_before, outline_after):
+    """Lines for each pin whose statements, layer, shape size or edge differ, and each edge whose order differs."""
+    lines = []
+    for name in sorted(before.keys() | after.keys()):
+        if name not in after or name not in before:
+            lines.append(f"{name} is only in {'before' if name in before else 'after'}")
+            continue
+        if before[name]["statements"] != after[name]["statements"]:
+            lines.append(f"{name}: the direction or use differs")
+        sizes = [[(layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in port_rects(pins[name])] for pins in (before, after)]
+        if sizes[0] != sizes[1]:
+            lines.append(f"{name}: layer and size {sizes[0]} before, {sizes[1]} after")
+    edges = [pin_edges(outline, pins) for outline, pins in ((outline_before, before), (outline_after, after))]
+    table = []
+    for edge in ("west", "south", "east", "north"):
+        orders = [sorted((place, name) for name, (side, place) in found.items() if side == edge) for found in edges]
+        names = [[name for _, name in order] for order in orders]
+        if names[0] != names[1]:
+            place = next((i for i, (a, b) in enumerate(zip(*names)) if a != b), min(len(names[0]), len(names[1])))
+            lines.append(f"the {edge} edge's order differs at place {place}: {names[1][place:place + 1]} where {names[0][place:place + 1]} stood")
+        groups = []
+        for place, name in orders[1]:
+            prefix = name.split("_", 1)[0] + "_" if "_" in name else name
+            if groups and groups[-1][0] == prefix:
+                groups[-1][1].append(place)
+            else:
+                groups.append((prefix, [place]))
+        before_places = {name: place for place, name in orders[0]}
+        for prefix, places in groups:
+            members = [name for place, name in orders[1] if places[0] <= place <= places[-1]]
+            old = [before_places[name] for name in members if name in before_places]
+            table.append((edge, prefix, len(places), min(old) if old else None, max(old) if old else None, places[0], places[-1]))
+    return lines, table
+
+
 def report(label, failures, note):
     if failures:
         print(f"lef_compare: FAIL {label}: {len(failures)} difference{'s' if len(failures) > 1 else ''}")
@@ -177,6 +240,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--order", action="store_true",
+                        help="a new outline: hold pin names, directions, uses, layers, shape sizes and the order along each edge, and list the new places")
     args = parser.parse_args()
 
     # Read both abstracts
@@ -193,6 +258,36 @@ def main():
     (outline_before, pins_before, obstructions_before) = files["before"]
     (outline_after, pins_after, obstructions_after) = files["after"]
     failed = []
+
+    # A new outline keeps the pins' edges and order, and moves them along the edges
+    if args.order:
+        for key in ("MACRO",) + OUTLINE:
+            was = text(outline_before[key]) if key in outline_before else "(none)"
+            now = text(outline_after[key]) if key in outline_after else "(none)"
+            print(f"lef_compare: outline {key}: {was} before, {now} after")
+        chosen = [{name: pin for name, pin in pins.items() if use(pin) not in SUPPLY} for pins in (pins_before, pins_after)]
+        try:
+            failures, table = order_differences(chosen[0], chosen[1], outline_before, outline_after)
+        except LefError as error:
+            failures, table = [str(error)], []
+        if report("pin_order", failures, f"{len(chosen[0])} pins equal in name, direction, use, layer and shape size, in the same order along each edge"):
+            failed.append("pin_order")
+        supplies = [{name: sorted({layer for layer, _ in port_rects(pin)}) for name, pin in pins.items() if use(pin) in SUPPLY} for pins in (pins_before, pins_after)]
+        supply_failures = [f"{name}: layers {supplies[0].get(name)} before, {supplies[1].get(name)} after"
+                           for name in sorted(supplies[0].keys() | supplies[1].keys()) if supplies[0].get(name) != supplies[1].get(name)]
+        if not supplies[0] or not supplies[1]:
+            supply_failures.append("no supply pins")
+        if report("supplies", supply_failures, ", ".join(f"{name} on {' '.join(layers)}" for name, layers in sorted(supplies[1].items()))):
+            failed.append("supplies")
+        print("lef_compare: pin places by edge and group, um along the edge")
+        print(f"lef_compare:   {'edge':<6} {'group':<9} {'pins':>5} {'before from':>12} {'to':>9} {'after from':>11} {'to':>9}")
+        for edge, prefix, count, old_first, old_last, first, last in table:
+            print(f"lef_compare:   {edge:<6} {prefix:<9} {count:>5} {old_first:>12.3f} {old_last:>9.3f} {first:>11.3f} {last:>9.3f}")
+        if failed:
+            print(f"lef_compare: FAIL on {' and '.join(failed)}, between {args.before} and {args.after}")
+            sys.exit(1)
+        print("lef_compare: PASS, the pins keep their names, layers, sizes, edges and order; the outline and places are new")
+        return
 
     # Compare the outline statements
     outline_failures = []
