@@ -351,8 +351,9 @@ signoff-eco2-lock: eco2-sources
 signoff-fast-lock: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_fast_lock
 
+# Release 3.0's design is ECO 2's copy, whose bench runs in make signoff-eco2-lock
 signoff-compact-lock: eco2-sources
-	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_compact_lock
+	signoff run $(COMPACT_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_compact_lock
 
 # Release 3.0's constraints and taps on its placed layout
 signoff-compact-early: compact-place
@@ -484,5 +485,14 @@ releases-md5-case: final eco1-layout spares-layout eco2-layout fast-layout $(REL
 
 .PHONY: fast-lef-compare fast-lef-compare-case releases-md5 releases-md5-case
 
+# Release 3.0's floorplan check, its planted faults and its early sign-off, for CI
+# CI builds no 1.3 layout, so the pin order is read from the 1.0 floorplan,
+# whose pins releases 1.1 to 1.3 kept (their frozen pins in sign-off, and
+# the release sums).
+ci-compact: place
+	@$(MAKE) --no-print-directory compact-pnr-check-case signoff-compact-early COMPACT_PIN_ORDER=$(BUILD)/pnr/2_floorplan.def
+
+.PHONY: ci-compact
+
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock signoff-fast-lock eco2-bench-cases place pnr-check-case equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock signoff-fast-lock signoff-compact-lock eco2-bench-cases place pnr-check-case ci-compact equivalence signoff-early
