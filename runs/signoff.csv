@@ -14,6 +14,21 @@ rangiora_rtx,setup_slack_ns,0.0317
 rangiora_rtx,synth_cells,72332
 rangiora_rtx,timed_endpoints,86618
 rangiora_rtx,wire_length_um,723781
+rangiora_rtx_compact,bench_ack_interval_cycles,2
+rangiora_rtx_compact,bench_ack_to_fetch_cycles,9
+rangiora_rtx_compact,cell_area_um2,16387
+rangiora_rtx_compact,core_area_um2,66325.4
+rangiora_rtx_compact,die_area_um2,68586.1
+rangiora_rtx_compact,excepted_endpoints,708
+rangiora_rtx_compact,exceptions,12
+rangiora_rtx_compact,hold_slack_ns,0.009183
+rangiora_rtx_compact,max_delays_ns,1
+rangiora_rtx_compact,period_ns,1
+rangiora_rtx_compact,power_mw,86.7858
+rangiora_rtx_compact,setup_slack_ns,0.045481
+rangiora_rtx_compact,synth_cells,72233
+rangiora_rtx_compact,timed_endpoints,86966
+rangiora_rtx_compact,wire_length_um,860287
 rangiora_rtx_eco1,bench_ack_interval_cycles,2
 rangiora_rtx_eco1,bench_ack_to_fetch_cycles,9
 rangiora_rtx_eco1,cell_area_um2,15911.3
