@@ -80,34 +80,87 @@ period and longest maximum delay 0.888 ns, 72,086 cells after synthesis,
 fetch and 2 cycles per ACK event. They are committed in
 ``runs/signoff.csv`` as written.
 
-Release run
------------
+Release runs on a second build
+------------------------------
 
-The release run started on the same build after the recording run. When this record was
-written it had passed every check that had ended, and its
-verdict, its DRC draw and its comparison with the recorded figures were not
-yet reported, so the release run's result is not recorded::
+The release run of the first session did not reach its verdict, and the
+machine's reset lost that build. The release runs were therefore made again
+on a new clean checkout beside the project's folder (``/work/rel20``, with
+``build`` linked to an empty folder and the bare environment above):
+
+1. ``make signoff`` on commit 89e0c08, whose build inputs equal 582f7fa's
+   (``git diff --stat 582f7fa 89e0c08`` names only ``README.rst``,
+   ``doc/`` and ``runs/``). It built releases 1.0 to 1.3 and 2.0 from
+   nothing (``make releases-md5``: all sums kept; 2.0's final DEF
+   ``4ba714fc``, equal to the first build's), ran the project's own checks
+   and cases and compared the recorded figures (``record``: 17 of 17 items
+   passed). It ended in SIGNOFF FAIL on ``lock`` alone, 29 passed, after 76
+   minutes: the lock had gained release 3.0's limits,
+   ``rangiora_rtx_compact.limits.toml``, which that commit does not hold.
+2. The checkout was moved to commit 38c6313, which adds only that limits
+   file (``git diff --stat 582f7fa 38c6313`` names ``README.rst``, ``doc/``,
+   ``runs/`` and ``signoff/rangiora_rtx_compact.limits.toml``, which no
+   build step of 2.0 reads). Git touched no other file, so nothing was
+   rebuilt, and on the same build:
+
+   - ``make signoff`` with 6 sign-off jobs: SIGNOFF PASS, 30 passed, the lock,
+     the frozen ports, pins, order and outline, the goals and the recorded
+     figures (``record``, 17 of 17 items) judged; 82 minutes, 78 of them
+     (4,678 s) in the sign-off command, with the release run and DRC draws
+     beside it;
+   - ``signoff run signoff/rangiora_rtx_fast.toml --release -j 6 --out
+     build/signoff_release``, side by side with it: SIGNOFF PASS, 30
+     passed, in 4,432 s (74 minutes), with two DRC draws and other builds
+     sharing the machine;
+   - ``make signoff-1.3 SIGNOFF_CORES=6`` after the release run: SIGNOFF PASS, 30 passed, with the lock,
+     the frozen layout of 1.3 against 1.2 (7 of 7 items), its goals (7 of 7)
+     and its recorded figures (``record``, 17 of 17) judged, in 70 minutes,
+     57 of them (3,390 s) in the sign-off command, after the project's own
+     checks and cases on the 1.3 layout.
+
+The release run's report::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  frozen       4 of 4 items passed, 556 s
-    PASS  crossings    10 of 10 items passed, 478 s
-    PASS  lvs          7 of 7 items passed, 858 s
-    PASS  coverage     3 of 3 items passed, 896 s
-    PASS  electrical   13 of 13 items passed, 943 s
-    PASS  slack        36 of 36 items passed, 951 s
-    PASS  bench        16 of 16 items passed, 954 s
-    PASS  power        4 of 4 items passed, 1874 s
-    PASS  macros       19 of 19 items passed, 2277 s
-    PASS  ir           2 of 2 items passed, 2346 s
-    PASS  equiv        6 of 6 items passed, 2726 s
-    PASS  routing      6 of 6 items passed, 3077 s
-    PASS  gatesim      24 of 24 items passed, 3236 s
-    PASS  rtl          7 of 7 items passed, 3952 s
-    PASS  drc          3 of 3 items passed, 4375 s
-    PASS  mutants      2 of 2 items passed, 4383 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 88 s
+    PASS  grid         7 of 7 items passed, 114 s
+    PASS  design       14 of 14 items passed, 199 s
+    PASS  crossings    10 of 10 items passed, 287 s
+    PASS  frozen       4 of 4 items passed, 332 s
+    PASS  lvs          7 of 7 items passed, 486 s
+    PASS  parasitics   3 of 3 items passed, 799 s
+    PASS  electrical   13 of 13 items passed, 799 s
+    PASS  slack        36 of 36 items passed, 804 s
+    PASS  corners      11 of 11 items passed, 804 s
+    PASS  equiv        6 of 6 items passed, 1236 s
+    PASS  coverage     3 of 3 items passed, 1552 s
+    PASS  routing      6 of 6 items passed, 1696 s
+    PASS  power        4 of 4 items passed, 1825 s
+    PASS  macros       19 of 19 items passed, 1943 s
+    PASS  bench        16 of 16 items passed, 2001 s
+    PASS  ir           2 of 2 items passed, 2277 s
+    PASS  gatesim      24 of 24 items passed, 2625 s
+    PASS  rtl          7 of 7 items passed, 2712 s
+    PASS  drc          3 of 3 items passed, 3739 s
+            note: the deck ran on 168 of the die's 837 windows; --seed draws others
+            note: 79476 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 3827 s
+    PASS  exceptions   3 of 3 items passed, 4430 s
+    PASS  constrained  19 of 19 items passed, 4430 s
+    PASS  clocks       16 of 16 items passed, 4430 s
+    PASS  sdc          23 of 23 items passed, 4432 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rangiora_rtx_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It is the next run of the release: the same command on a clean checkout
-build of 582f7fa.
+The ``record`` check compared the run's 17 figures with those of
+``runs/signoff.csv`` and found them within their bounds: every figure equal
+to the recording run's (setup slack 0.016694 ns, hold slack 0.000748 ns,
+72,086 cells, 93.422 mW, 86,934 endpoints, 723,763 um of wire). The one
+surviving mutant is survivor 3, in ``rtx_staging.v`` (``count > 7'd1``),
+as in every sign-off run of 2.0; run mutants_1 gives why such a survivor of
+the staging count is equivalent.
 
 Worst slack per mode and corner
 -------------------------------
@@ -163,17 +216,58 @@ each passed, and each planted case failed as it should:
 DRC draws
 ---------
 
-Beside the default draw of the recording run, seeds ran on the release
-build's layout (DEF ``4ba714fc``), one at a time with 4 jobs, beside the
-make run's and the release run's sign-off command::
+Beside the default draw of each sign-off run, seeds ran on the 2.0 layout
+(final DEF ``4ba714fc``), one at a time with 4 jobs, beside the sign-off
+runs. Seeds 4 to 6 ran in the first session on the first release build;
+seeds 1, 2, 3, 7 and 8 on the second, with ``signoff run
+signoff/rangiora_rtx_fast.toml --only drc --seed N -j 4``:
 
-    seed 4: PASS  drc  3 of 3 items passed, 3067 s   (81,404 stock markers, 12 rules)
-    seed 5: PASS  drc  3 of 3 items passed, 3161 s   (78,905, 14 rules)
-    seed 6: PASS  drc  3 of 3 items passed, 2916 s   (79,459, 13 rules)
+.. list-table::
+   :header-rows: 1
 
-Seeds 1, 2, 3, 7 and 8 were not run on the release build: they did not fit
-in the time left. Each draw covers 168 of the die's 837 windows, and the
-report does not name them.
+   * - Draw
+     - Result
+     - Time
+     - Markers in rules that stock blocks break (not judged)
+   * - default (both builds)
+     - PASS, 3 of 3 items
+     - in the sign-off runs
+     - 79,476 in 12 rules
+   * - seed 1
+     - PASS, 3 of 3 items
+     - 1,692 s
+     - 80,957 in 12 rules
+   * - seed 2
+     - PASS, 3 of 3 items
+     - 1,409 s
+     - 81,722 in 14 rules
+   * - seed 3
+     - PASS, 3 of 3 items
+     - 1,431 s
+     - 79,954 in 13 rules
+   * - seed 4
+     - PASS, 3 of 3 items
+     - 3,067 s
+     - 81,404 in 12 rules
+   * - seed 5
+     - PASS, 3 of 3 items
+     - 3,161 s
+     - 78,905 in 14 rules
+   * - seed 6
+     - PASS, 3 of 3 items
+     - 2,916 s
+     - 79,459 in 13 rules
+   * - seed 7
+     - PASS, 3 of 3 items
+     - 1,754 s
+     - 81,364 in 13 rules
+   * - seed 8
+     - PASS, 3 of 3 items
+     - 1,819 s
+     - 80,796 in 12 rules
+
+Each draw covers 168 of the die's 837 windows, and the report does not name
+them, so how far the nine draws overlap is not known.
 
 Against release 1.3
 -------------------
@@ -221,9 +315,7 @@ Against release 1.3
 Not run or not checked
 ----------------------
 
-- ``make signoff-1.3`` did not run on the release build. The 1.x final DEFs
-  of the build kept their MD5 sums, seen by ``make releases-md5`` inside the
-  make run.
-- The release run's verdict (above).
-- DRC seeds 1, 2, 3, 7 and 8 on the release layout; DRC beyond the drawn
-  windows, device LVS and antenna rules, for which the kit has no decks.
+- DRC beyond the drawn windows; device LVS and antenna rules, for which the
+  kit has no decks.
+- The first session's release run, stopped before its verdict with the
+  machine's reset; the release runs above replace it.
