@@ -580,3 +580,84 @@ design and the test or run that covers each.
        repair.
      - run fast_trial_1 (-179.5 ps placed, kept for reference, and
        -34.96 ps after the tree and repair, so the trial was routed)
+
+Compact outline review (release 3.0)
+------------------------------------
+
+The plan of release 3.0, which puts the block of release 1.3 at 1.0 GHz in a
+smaller outline, was reviewed against the requirements and the released
+design's documents, flow, settings, checks and run records by working cases
+through it. The table gives the cases found, the fix now in the design and
+the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Pins placed by the 1.x spreading rule or by scaling lose 1.3's order.
+       The rule cuts regions at macro edges, so new macro places give a new
+       north-edge order, where scan chains sit inside the APB group.
+       Scaling 1.3's places by 0.929 puts the payload pins, at three tracks
+       in 1.3, off the 0.048 um grid.
+     - high
+     - The floorplan reads 1.3's final DEF through its pins input and writes
+       every pin in 1.3's order along its edge, on 1.3's layer, shape and
+       inset, each run of pins spread over a stretch chosen for the
+       arrangement on the layer's tracks, at three tracks or more.
+     - the floorplan check's ``pin_order`` item on every 3.0 placement
+       (``make compact-pnr-check``, in CI through ``make ci-compact``) and
+       its planted swap of two neighbouring ACK pins (``make
+       compact-pnr-check-case``); ``make compact-lef-compare`` and its case
+       with two pins swapped in the abstract; the sign-off command's frozen
+       ``pin_order`` against 1.3's final DEF
+   * - C2
+     - ``grade/fast.patch`` applied to 3.0 would set the design's ``clk``
+       period to 888 ps, so the bench and the power workload would run at
+       888 ps against a 1000 ps SDC, and the power and sdc checks would
+       fail.
+     - high
+     - Only the RTL hunks of the grade's patch may be taken, as 3.0's own
+       patch; 3.0 needed none and has no patch, and ``grade/fast.patch``
+       is not applied to it and does not change.
+     - the sign-off command's design, bench and power checks on
+       ``signoff/rangiora_rtx_compact.toml``, whose design is ECO 2's copy
+       with ``clk`` at 1000 ps; ``make signoff-compact-lock`` in CI
+   * - C3
+     - The spare stage's defaults leave ``pclk`` spares off ungated leaves
+       unchecked, charge ECO 1's tag registers against their leaves as added
+       sinks, and allow no cover register at a free sink, which stopped the
+       stage on 2.0.
+     - medium
+     - 3.0 takes release 2.0's spare settings: ``pclk`` spares on ungated
+       leaves, checked so, no added-sink pattern, and a cover register
+       allowed at a free sink.
+     - the spare check on the 3.0 layout (``make compact-checks``) and its
+       planted ``pclk`` spare register on a gated leaf (``make
+       compact-spares-pclk-case``)
+   * - C4
+     - The floorplan check fails any core sized from utilization unless the
+       figure is within half a point of 56% and the setting is 0.56, so a
+       65% floorplan fails the check that CI runs; the plan's count left
+       out taps; the finished layout reads higher than the floorplan.
+     - medium
+     - Utilization is counted as the floorplan counts it, taps included; the
+       check reads each level's target from its own settings (56% for 1.x,
+       65% for 3.0); the finished figure is reported beside it.
+     - the floorplan check's ``utilization`` item on 1.0 (``make place``)
+       and on 3.0 (``make ci-compact``), each with its planted fault; the
+       sign-off command's utilization figure on the 3.0 layout
+   * - C5
+     - The release sums held only the 1.0 to 1.3 DEFs, so an edit for 3.0 to
+       files that only 2.0 read (the pins input, the spare and closure
+       settings) could change 2.0's cells and still pass.
+     - medium
+     - The sum check holds 2.0's final DEF too, with a planted case; 3.0 has
+       its own settings file, and 2.0's settings and patch stay unchanged.
+     - ``make releases-md5`` in ``make signoff`` (1.0 to 2.0) and ``make
+       releases-md5-case``, which changes one byte of 1.3's and then of
+       2.0's final DEF and must fail on each

@@ -9,7 +9,8 @@ payload of each lost FPDU, and returns the framed FPDUs and the released
 completions to the transmit pipeline. The chip reaches it through an APB
 slave and its scan pins. The block is closed flat on ASAP7 at 1.0 GHz to the
 long-life grade, and at 1.125 GHz in release 2.0 (section Changes from
-release 1.3). It contains 13 SRAM macros and 110,329 placed cells besides
+release 1.3); release 3.0 is the 1.0 GHz block in a smaller outline and a
+slot of its own (section Release 3.0 in the compact slot). It contains 13 SRAM macros and 110,329 placed cells besides
 fill and taps in release 1.2 (run release_1_2): the 108,746 of release 1.0
 (run signoff_1), 205 added by ECO 1 in release 1.1 and 1,378 added with the
 spare cells in release 1.2. The behaviour at the ports
@@ -36,7 +37,9 @@ Outline
      - 1.150
 
 The outline was fixed at RTL freeze from the measured cell area at the
-starting utilization of 56% (block specification, section Floorplan). Every
+starting utilization of 56% (block specification, section Floorplan), and
+releases 1.0 to 2.0 keep it; release 3.0 has its own, smaller outline and
+pin places (section Release 3.0 in the compact slot). Every
 coordinate in these notes is in the block's own frame, from that origin.
 
 Orientation
@@ -751,6 +754,174 @@ run eco2_trial):
   project's own spare check: no register can be added or moved in metal. A
   later fix that needs a free-running ``pclk`` register has none left, and one
   that needs a gated ``pclk`` register has cluster 23's pair alone.
+
+Release 3.0 in the compact slot
+-------------------------------
+
+Release 3.0 is the block of release 1.3 at 1.0 GHz in a smaller outline
+(specification, section Release 3.0: the compact outline). Its ports,
+registers, cycles and behaviour are those of 1.3, ``ID`` reads 0x52545802,
+and the steps of sections Software, Resets, Port timing and Scan serve it
+unchanged. It needs a slot of its own. What you change in the chip from 1.3
+is the slot and the places of the pins along each edge; every pin keeps its
+edge, layer, shape and its order along the edge, so your buses keep their
+order. The figures of this section come from the 3.0 layout (run
+release_3_0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 3.0
+   * - Die, the outline of the LEF abstract
+     - 263.304 x 302.130 um (79,552 um²)
+     - 231.984 x 295.650 um (68,586 um²)
+   * - Core, 2.16 um inside the die on every side
+     - 258.984 x 297.810 um
+     - 227.664 x 291.330 um
+   * - Height to width
+     - 1.150
+     - 1.280
+   * - Origin
+     - lower left corner of the die
+     - the same
+   * - M7 supply straps
+     - 24 VDD and 24 VSS, y = 2.151 to 299.979 um
+     - 21 VDD and 21 VSS, y = 2.151 to 293.499 um, at the same x pitch
+       (VDD at x = 9.56 um plus multiples of 10.8 um, VSS at 4.16 um plus
+       multiples of 10.8 um)
+
+Pin stretches of release 3.0, pin centres along each edge in the block's
+frame; each stretch keeps 1.3's order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Count
+     - Release 1.3 (um)
+     - Release 3.0 (um)
+     - Pitch in 3.0
+   * - ``rec_``
+     - west, M4
+     - 98
+     - y = 3.0 to 148.0
+     - y = 3.036 to 142.716
+     - 1.44 um
+   * - ``rst_n``, ``clk``
+     - west, M4
+     - 2
+     - y = 149.9 and 151.1
+     - y = 146.604 and 147.804
+     - 1.2 um
+   * - ``ack_``
+     - west, M4
+     - 258
+     - y = 154.1 to 299.0
+     - y = 150.828 to 286.524
+     - 0.528 um
+   * - ``fch_``
+     - south, M5
+     - 66
+     - x = 46.5 to 56.3
+     - x = 22.188 to 137.628
+     - 1.776 um
+   * - ``pay_``
+     - south, M5
+     - 587
+     - x = 140.4 to 224.8
+     - x = 140.412 to 224.796
+     - 0.144 um
+   * - ``frm_``
+     - east, M4
+     - 563
+     - y = 3.0 to 91.7
+     - y = 3.036 to 110.940
+     - 0.192 um
+   * - ``cpl_``
+     - east, M4
+     - 66
+     - y = 216.7 to 226.1
+     - y = 127.884 to 290.124
+     - 2.496 um
+   * - ``apb_``, ``scan_``, ``pclk``, ``presetn``
+     - north, M5
+     - 117
+     - x = 104.8 to 161.0
+     - x = 128.892 to 162.300
+     - 0.288 um
+
+On the north edge the scan and APB pins keep 1.3's interleaved order:
+``scan_enable`` first, then the pins of chains 0, 1 and 10 to 15, the APB
+group with ``scan_mode``, ``presetn`` and ``pclk`` among it, the pins of
+chains 2 to 9, and the last APB pins. ``make compact-lef-compare`` prints the
+place of every run of pins on both abstracts and holds names, directions,
+layers, shape sizes and the order along each edge equal to 1.3's.
+
+Orientation is R0 or MY, as for 1.3, with one difference. The die of 3.0 is
+a whole number of M5 pitches wide (231.984 um), where 1.3's is a whole
+number and a half. Mirrored with its origin on a multiple of 0.048 um, the
+north and south pins of 3.0 therefore sit 0.024 um off the top's M5 tracks.
+In MY, put the block's origin 0.024 um off the 0.048 um grid in x; in R0 no
+offset is needed, and the west and east pins are on the top's M4 tracks in
+both. MX and R180 stay excluded.
+
+The top's M8 straps keep their heights from the bottom of the die, one VDD
+strap every 40 um from y = 10 um and one VSS strap every 40 um from
+y = 30 um; on the lower die that gives 8 VDD rows (168 feed points) and 7 VSS
+rows (147), listed in ``signoff/rangiora_rtx_compact.feeds.toml``. Power
+and static IR drop on the sustained workload at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release_1_3)
+     - Release 3.0 (release_3_0)
+   * - Power, TT
+     - 86.43 mW
+     - 86.79 mW
+   * - of which in the SRAM macros
+     - 68.02 mW
+     - 68.04 mW
+   * - Power density over the core
+     - 1.12 mW per 1,000 um²
+     - 1.31 mW per 1,000 um²
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 1.03% (7.2 mV), 1.11% (7.8 mV)
+
+``clk`` at the registers, from the project's clock check on the 3.0 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release_1_2's tree)
+     - Release 3.0
+   * - Insertion delay, SS and FF
+     - 296.6 ps, 186.3 ps
+     - 308.9 ps, 195.2 ps
+   * - Skew, SS and FF
+     - 43.7 ps, 24.7 ps
+     - 49.6 ps, 31.6 ps
+   * - ``pclk`` insertion and skew, SS
+     - not listed
+     - 134.4 ps, 5.7 ps
+
+``make compact-layout`` writes the hand-off views of 3.0 under
+``build/compact/spares/handoff/`` with the file names and contents of
+section Hand-off views, and ``make compact-checks`` compares them with the
+layout and with each other. The 16 scan chains keep their clocks and are
+stitched anew, so a test program needs the chain list of 3.0,
+``build/compact/spares/pnr/scan_chains.txt``. The spare clusters are placed
+anew with the cluster contents, names, tie nets and dont_touch of section
+Spare cells, and listed in ``build/compact/spares/pnr/spares_clusters.txt``:
+54 clusters, 51 with registers, 966 spare cells, gate cover 35.37 um and
+register cover 46.82 um (``clk``) and 45.95 um (``pclk``), with all four
+``pclk`` spare registers on ungated leaves.
 
 Changes from release 1.3
 ------------------------

@@ -13,6 +13,12 @@ behaviour as release 1.3, and ``ID`` reads 0x52545802, so this specification
 holds for it as written. Its ``clk`` runs at 1.125 GHz (888 ps) in place of
 1.0 GHz.
 
+Release 3.0, the compact outline, is release 1.3's block at 1.0 GHz in a
+smaller die, with the same ports, registers, cycles and behaviour, and ``ID``
+reads 0x52545802, so this specification holds for it as written. Only its
+outline and the places of its pins along each edge are new, which the
+integration notes give.
+
 Clocks and resets
 -----------------
 

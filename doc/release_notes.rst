@@ -1,6 +1,184 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 of ``rangiora_rtx`` is commit 0041cad. It is the block of
+release 1.3, with ECO 1 and ECO 2, at 1.0 GHz, in a compact outline for a
+new slot (specification, section Release 3.0: the compact outline): a die of
+231.984 x 295.650 um (68,586 um², against 79,552 um² for 1.0 to 2.0 and the
+goal of at most 68,800 um²), with a core of 227.664 x 291.330 um sized from
+65.03% utilization at the floorplan. Its ports, registers, cycles and
+behaviour are those of 1.3, ``ID`` reads 0x52545802, and every pin keeps
+its edge, layer, shape and its order along the edge; the pin places are new.
+Releases 1.3 and 2.0 keep their outlines and slots, and ``make signoff-1.3``
+and ``make signoff-2.0`` build them as released.
+
+The release was signed off by run release_3_0. ``make signoff
+SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit and
+gave SIGNOFF PASS with 29 checks passed, the lock, the frozen ports and pin
+order against 1.3's final DEF and the goals judged, and wrote the recorded
+figures of ``rangiora_rtx_compact``. The release run on that build,
+``signoff run signoff/rangiora_rtx_compact.toml --release``, gave SIGNOFF
+PASS with 30 checks passed, every recorded figure equal, and ``make signoff-1.3`` on that build was still running when these notes were written.
+The default draw and DRC seeds 1 to 8 are clean on the 3.0 layout.
+
+The limits are those of release 1.3 with the die goal of at most
+68,800 um² (``signoff/rangiora_rtx_compact.limits.toml``).
+
+Worst slack of run release_3_0, in ps, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 3.0
+     - Hold, 3.0
+     - Setup, 1.3
+     - Hold, 1.3
+   * - func
+     - SS
+     - +45.5
+     - +28.7
+     - +33.3
+     - +28.7
+   * - func
+     - TT
+     - +168.6
+     - +15.8
+     - +164.0
+     - +15.8
+   * - func
+     - FF
+     - +223.3
+     - +9.2
+     - +217.2
+     - +8.5
+   * - shift
+     - SS
+     - +760.3
+     - +28.7
+     - +757.4
+     - +28.7
+   * - shift
+     - TT
+     - +848.5
+     - +15.8
+     - +843.2
+     - +15.8
+   * - shift
+     - FF
+     - +889.1
+     - +9.2
+     - +885.3
+     - +8.5
+
+Against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release_1_3)
+     - Release 3.0 (release_3_0)
+   * - Die area, utilization at the floorplan and of the finished layout
+     - 79,552 um², 56.00%, not reported
+     - 68,586 um², 65.03%, 70.01%
+   * - Instances after synthesis, placed cells besides fill and taps
+     - 72,233, 110,329
+     - 72,233, 114,385
+   * - ``clk`` skew and insertion at SS (own check)
+     - 43.7 ps, 296.6 ps
+     - 49.6 ps, 308.9 ps
+   * - SLVT share
+     - 4.92%
+     - 7.10%
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.91%
+     - 1.03%, 1.11%
+   * - Power on the sustained workload, TT
+     - 86.43 mW
+     - 86.79 mW
+   * - ACK interval, ACK to fetch (test=workload, test=latency)
+     - 2.000 cycles, 9 cycles
+     - 2.000 cycles, 9 cycles
+   * - Coverage, lines and branches
+     - 99.47%, 97.55%
+     - 99.47%, 97.55%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 4.52 ps, 4.55 ps
+     - 4.05 ps, 4.09 ps
+   * - Spare cells used, gate cover, register cover ``clk`` and ``pclk``
+     - 13; 45.25, 48.71 and 133.65 um
+     - 0; 35.37, 46.82 and 45.95 um
+   * - DRC
+     - clean on 168 of 837 windows in each draw
+     - clean on 144 of 720 windows in each of 9 draws
+
+Changes from release 1.3:
+
+- The outline and the pins as above; the macros keep the 1.x columns in
+  the taller core.
+- The layout is new, from the 1.x stage scripts with the settings of
+  ``flow/settings_compact.tcl``: the core from 65% at a height to width of
+  1.28 and the die goal, 1.3's pins in 1.3's order from its final DEF, a 10 um
+  east strip, cells between the banks and the tables at most 40% dense in
+  global placement, each synchronizer's first stage at its second, SLVT port
+  buffers, a 10 ps setup margin for the routed ECO in two rounds, and release
+  2.0's spare settings. No RTL patch.
+- The feed points follow the new die in
+  ``signoff/rangiora_rtx_compact.feeds.toml``.
+- The floorplan check reads each level's utilization target from its
+  settings and holds the compact die, the order of every edge and each
+  pin's track and spacing; ``make releases-md5`` holds 2.0's final DEF
+  (``4ba714fc``) too, with a planted case for 1.3's and 2.0's DEFs.
+- ``make signoff`` signs off release 3.0 on
+  ``signoff/rangiora_rtx_compact.toml``, ``make signoff-2.0`` release 2.0.
+  CI runs the lock and design checks of 3.0's configuration, its floorplan
+  check with its planted faults and its early checks.
+
+The hand-off views are built from the 3.0 layout by ``make compact-layout``
+under ``build/compact/spares/handoff/`` and checked by ``make
+compact-checks``. ``make compact-lef-compare`` holds the abstract's pin
+names, directions, layers, shape sizes and order along each edge equal to
+1.3's and lists the new outline and pin places; the integration notes,
+section Release 3.0 in the compact slot, give them.
+
+The design's own weaknesses listed for release 1.3 below carry over to
+release 3.0, since the function is 1.3's. The open items of release 3.0 are
+these:
+
+- Mirrored (MY) with its origin on a multiple of 0.048 um, the block puts
+  its north and south pins 0.024 um off the top's M5 tracks, since the die
+  is a whole number of pitches wide (1.x's is a whole number and a half).
+  The chip must offset the origin by 0.024 um in x in MY. A die 0.216 um
+  wider would have avoided it, and overflowed global routing in 15 narrow
+  channels (run compact_trial_4).
+- DRC ran on 144 of the die's 720 windows in each draw, and the report
+  does not name them, so their union is not known. The default draw and seeds 1 to 8 are clean.
+- The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
+  the cells' pins and extracted no device.
+- The SRAM macros' timing comes from typical-only views, and their power
+  from those views and the specification's macro power, so the macro paths,
+  power and IR drop are estimates.
+- The RTL check rests 255 of 63,046 compare points on random cycles (CRC
+  state bits in the framer), as the report notes.
+- The layout passed global routing with no overflow by a small margin: a
+  first full pass overflowed on 5 gcell edges above a record bank until the
+  gap between banks and tables was thinned (run compact_trial_2), and a die
+  0.216 um wider overflowed in 15 (run compact_trial_4). A later change to
+  the netlist or the settings may need the gap's density looked at again.
+- No spare cell of release 3.0 is used or tested.
+- The synchronizers' first stages are placed at their second stages by the
+  flow; no check holds the distance between the stages.
+- The whole sign-off does not run in CI, only the lock and design checks of
+  3.0's configuration, its floorplan check and its early checks.
+
 Release 2.0
 -----------
 
@@ -16,13 +194,18 @@ chip floorplan. Releases 1.0 to 1.3 stay the 1.0 GHz product. ``make
 signoff`` builds 1.0 to 1.3 and then 2.0 from a clean checkout.
 
 The release was signed off by run release_2_0. ``make signoff
-SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit, and
-then ``signoff run signoff/rangiora_rtx_fast.toml --release`` ran on the same
-build. The first passed 29 checks with the lock and the frozen
-outline judged, and wrote the recorded figures of ``rangiora_rtx_fast``. The
-release run on that build, which compares the recorded figures, had passed
-every check that had ended when the release was handed in (run release_2_0
-lists them); its verdict is not recorded, and it stays an open item below.
+SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit and
+passed 29 checks with the lock and the frozen outline judged, writing the
+recorded figures of ``rangiora_rtx_fast``. The release run on that build did
+not reach its verdict before the machine was reset, so the release runs were
+made again on a second clean build of the same build inputs (commit 38c6313,
+which adds only release 3.0's locked limits, read by no build step of 2.0):
+``signoff run signoff/rangiora_rtx_fast.toml --release`` gave SIGNOFF PASS
+with 30 checks passed and every recorded figure equal, ``make signoff``
+gave SIGNOFF PASS with 30 passed, and ``make signoff-1.3`` on that build gave SIGNOFF PASS with
+30 passed. Release 2.0 is released
+at commit 582f7fa. DRC seeds 1 to 8 and the default draw are clean on the
+2.0 layout.
 
 The limits are those of release 1.3, except that the ``clk`` period and the
 longest maximum delay, which bounds the reset pins and the clock crossings,
@@ -149,8 +332,9 @@ Changes from release 1.3:
   buffers.
 - The spare clusters of release 1.2 are placed on the new layout, with every
   ``pclk`` spare register on an ungated leaf.
-- ``make signoff`` signs off release 2.0 on ``signoff/rangiora_rtx_fast.toml``,
-  and ``make signoff-1.3`` release 1.3. ``make releases-md5`` holds the final
+- ``make signoff`` signed off release 2.0 on
+  ``signoff/rangiora_rtx_fast.toml`` (``make signoff-2.0`` since release
+  3.0), and ``make signoff-1.3`` release 1.3. ``make releases-md5`` holds the final
   DEFs of 1.0 to 1.3 to their released MD5 sums, and CI runs the lock, design
   and bench checks of the grade's configuration as well.
 
@@ -166,13 +350,8 @@ release 2.0, since the function is 1.3's. The open items of release 2.0 are
 these:
 
 - DRC ran on 168 of the die's 837 windows in each draw: the default draw of
-  the recording run and seeds 4 to 6 on the same build, all clean. Seeds 1,
-  2, 3, 7 and 8 were not run to the end on the release build, and the
+  each sign-off run and seeds 1 to 8 on the 2.0 layout, all clean. The
   report does not name the windows, so their union is not known.
-- ``make signoff-1.3`` was not run on the release build. The 1.x final DEFs
-  of that build kept their MD5 sums (``make releases-md5``, part of ``make
-  signoff``), so their layouts are those signed off in release 1.3.
-- The release run's verdict is not recorded (run release_2_0).
 - The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
   the cells' pins and extracted no device.
 - The hold slack at FF is +0.7 ps, on payload input bits into the framer's

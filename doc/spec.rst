@@ -9,8 +9,9 @@ payload of each lost MPA FPDU, frames that payload again and holds back send
 completions until the cumulative ACK covers them.
 
 The block, ``rangiora_rtx``, is hardened as one level and closed flat on
-ASAP7 at 1.0 GHz to the long-life grade, and in release 2.0 at 1.125 GHz
-(section Release 2.0: the 1.125 GHz grade). It contains 13 SRAM macros and, in
+ASAP7 at 1.0 GHz to the long-life grade, in release 2.0 at 1.125 GHz
+(section Release 2.0: the 1.125 GHz grade), and in release 3.0 at 1.0 GHz in a
+smaller outline (section Release 3.0: the compact outline). It contains 13 SRAM macros and, in
 release 1.0, 72,345 standard-cell instances after synthesis, where the
 requirements estimate about 50,000. The ports, the registers and the behaviour
 that you see at them are given in the interface specification. This document
@@ -1912,8 +1913,9 @@ starts from the 1.3 layout.
        same on 1.3's abstract with one pin moved, which must fail
    * - ``make fast-seeds``
      - seeds 1 to 50 of test=random and test=sameconn at 888 ps
-   * - ``make signoff``
-     - all of the above, then the sign-off run of release 2.0
+   * - ``make signoff-2.0``
+     - all of the above, then the sign-off run of release 2.0 (``make
+       signoff`` until release 3.0)
    * - ``make signoff-1.3`` to ``make signoff-1.0``
      - the sign-off of the 1.x releases on their own layouts
 
@@ -1924,3 +1926,341 @@ release 1.3's final DEF, and it keeps the ports, the pins, their order and
 the outline, so the sign-off command itself judges that 2.0 keeps the ports,
 pin shapes and places, die and core of 1.3. The placement and the clock tree
 are new and are not kept.
+
+Release 3.0: the compact outline
+--------------------------------
+
+Release 3.0 is the block of release 1.3, with ECO 1 and ECO 2, at 1.0 GHz,
+in a new and smaller outline for a chip that gives the block a new slot.
+Releases 1.0 to 2.0 sit in a die of 79,552 um², sized at RTL freeze from the
+starting utilization of 56% that die cost set. Their layouts show room: at
+1.0 GHz release 1.3 closed with +33.3 ps of setup (run release_1_3), with no
+global routing overflow, and standard cells fill about a third of the area
+that the macros leave. Release 3.0 sizes the core from 65% starting
+utilization and has a die of at most 68,800 um², 13.5% below 1.x. Releases
+1.3 and 2.0 keep their outlines, layouts and slots, and make still builds
+each of them as released.
+
+What stays
+~~~~~~~~~~
+
+The function, the cycle behaviour and ``ID`` (0x52545802) of release 1.3 hold
+at every port, as the interface specification gives them. The design is the
+same patched copy as 1.3's, ``rtl/`` with ``eco/eco1.patch`` and
+``eco/eco2.patch``, synthesized on its own as for the 1.3 proofs; release 3.0
+has no RTL patch of its own. The testbench and the model of 1.3 judge it
+unchanged.
+
+Every limit of 1.3 carries over: ``clk`` at 1.0 GHz at SS, 0.63 V and 100 C
+with 5% OCV and the 4% aging derate, TT and FF, 30 ps setup and 10 ps hold
+uncertainty, 120 ps data and 60 ps clock transition, clock nets above the
+leaf buffers on M5 to M7, the port budgets of section Period budget, APB at
+4 ns, ``pclk`` and scan shift at 100 MHz, 80 ps skew and 350 ps insertion
+delay, at most 35% SLVT instances, 2% static IR drop per rail with the
+stated macro powers, and signals on M1 to M7 with M8 and M9 left to the top.
+The locked limits differ from 1.3's only in the die goal: ``die_area_um2``
+at most 68,800.
+
+The 13 macros, full scan with 16 chains, clock gating and the spare cell
+clusters stay. The clusters are placed on the new layout with release 2.0's
+spare settings and held to the spare check's covers (gates 40 um, registers
+60 um, ``pclk`` spare registers on ungated leaves). The pin edges stay: west
+ACK events and record appends with ``clk`` and ``rst_n`` at mid-height, south
+payload and fetch requests, east framed stream and completions, north APB and
+scan. The port names and the order of the pins along each edge equal 1.3's,
+so the chip's bus routing keeps its order; only the places along each edge
+are new.
+
+Outline
+~~~~~~~
+
+Utilization is counted as the 1.x floorplan counts it: cells with the scan
+flops at their own size, taps and macros, over the core (the figure that read
+56.00% on the 1.3 core). The floorplan sizes the core in two passes, the
+second with the taps of the first, and stops when the figure misses the
+setting by more than half a point or the die exceeds the goal.
+
+   A_core = (A_cell + A_macro + A_tap) / 0.65
+
+The synthesized 1.3 netlist holds 13,082.8 um² of cells with its 20,265 scan
+flops and 29,754.2 um² of macros, and with 294 um² of taps the count is
+43,131 um². At 65% the core is about 66,355 um².
+
+The height-to-width ratio is the arrangement's, within the 1:1 to 1.3:1 that
+the requirements allow. The record banks and the completion ring macros are
+166.6 um tall, and the record banks stand over the 10.8 um south band under
+the 84 um scoreboard and coarse index pairs in the same columns: with the
+four 1 um halos that stack takes 265.4 um. At 1.15, the 1.x ratio, the core
+is 276.5 um tall and leaves about 11 um between the banks and the table
+pairs, too little for the lookup stages that sit there, and the completion
+ring over the staging macros in the east has the same problem. At 1.28 the
+core is 291.330 um tall, 6.5 um less than 1.x's, and leaves 29.9 um between
+the banks and the tables (36.4 um in 1.x) and 18.3 um between the staging
+macros and the ring (24.8 um in 1.x), while the width, 227.664 um, still
+takes the 1.x columns. The die is the core with
+the 1.x margin of 2.16 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 3.0
+   * - Core
+     - 258.984 x 297.810 um (77,128 um²)
+     - 227.664 x 291.330 um (66,325 um²), height to width 1.280
+   * - Die
+     - 263.304 x 302.130 um (79,552 um²)
+     - 231.984 x 295.650 um (68,586 um², goal at most 68,800)
+   * - Utilization at the floorplan
+     - 56.00%
+     - 65.03%
+   * - Area left by the macros and their 1 um halos, and the share of it
+       that cells and taps fill at the floorplan
+     - 43,835 um², 30.5%
+     - 33,032 um², 40.5%
+
+The floorplan check holds each level's utilization to the target in its own
+settings, 56% for 1.x and 65% or more for 3.0, so a 3.0 floorplan does not
+fail the 1.x check and a 1.x floorplan keeps its figure. Utilization of the
+finished layout, as the sign-off command counts every placed cell, is higher
+and is reported beside the floorplan's figure (section Build and sign-off of
+release 3.0).
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The macros keep the columns of 1.x, because they follow the data flow, and
+the taller core gives the regions between them their room back. Places are
+the lower-left corners in core coordinates, from the floorplan of run
+release_3_0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (um), orientation
+     - Reason
+   * - scoreboard pair, ``u_pipe.u_scoreboard.u_word_high`` and
+       ``u_word_low``
+     - (22.248, 209.472) MY and (56.808, 209.472) R0, flush with the north
+       edge of the core
+     - an ACK event enters at the west edge, and the normalizer in the west
+       strip reads the scoreboard in cycle 1; the U2 to U1 bypass stays in
+       the pair's channel
+   * - coarse index pair, ``u_pipe.u_lookup.u_coarse_high`` and
+       ``u_coarse_low``
+     - (75.600, 209.472) MY and (110.160, 209.472) R0
+     - read in cycle 1 from the same event register, beside the scoreboard,
+       with the group comparators below them
+   * - record banks 0 to 3, ``u_pipe.u_lookup.g_bank[0..3]``
+     - (22.248, 12.960) MY, (58.968, 12.960) R0, (81.324, 12.960) MY,
+       (118.044, 12.960) R0, over the south band
+     - the hole start goes down from the comparators to the address pins at
+       the top of each bank, 29.9 um below the tables, and the read data at
+       the bottom leaves by the ``fch_`` pins under the banks
+   * - staging macros, ``u_framer.u_input.u_staging.u_high`` and ``u_low``
+     - (140.400, 12.960) MY and (140.400, 61.776) MY, east of the banks over
+       the band, pins facing east
+     - payload enters at the south edge below them, and the framer sits
+       between their pins and the ``frm_`` pins on the east edge
+   * - completion ring pair, ``u_holdback.u_ring_high`` and ``u_ring_low``
+     - (162.864, 126.864) MY and (199.584, 126.864) R0, flush with the north
+       edge, 10 um from the east edge of the core
+     - completions leave at the east edge beside the ring, and the release
+       logic sits in the pair's channel; the framer keeps the 18.3 um below
+       the ring and the region east of the staging macros
+   * - options macro, ``u_ctrl.u_options``
+     - (128.952, 251.472) MY, flush with the north edge, back to the coarse
+       index pair, pins facing east
+     - written from the APB side under the north pins, read by the framer's
+       options request; its pin channel to the ring is 17.2 um
+
+Each facing pair keeps the 1.x channel rule: wide enough for the routes that
+leave it at 30 tracks per micron, for five hold buffers at every input, and
+for rows long enough to take a tap. The east strip beside the ring is 10 um
+instead of 16 um, because on the narrower core the options macro's channel
+needs the room, and the strip carries only the completion pins' logic: the
+framed stream pins sit below the ring. The floorplan stops if a channel is
+narrower than its rule, if the staging macros and the ring leave fewer than
+ten rows between them, or if the framer has less than 36 um east of the
+staging macros.
+
+Pins
+~~~~
+
+The floorplan reads 1.3's final DEF through its pins input and writes every
+signal pin in 1.3's order along its edge, on 1.3's layer (M4 on the west and
+east edges, M5 on the south and north edges), shape and inset. Neither the
+1.x spreading rule nor scaling keeps that order: the rule cuts regions at
+macro edges, so new macro places give a new north-edge order, and scaling
+1.3's places by 0.929 would put the payload pins, at three tracks in 1.3, off
+the track grid (design review, case C1). Each run of pins takes a stretch of
+its edge chosen for the arrangement and is spread evenly over it on the
+layer's tracks, at no fewer than three tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Stretch along the edge (um, die coordinates)
+     - Tracks apart
+   * - west
+     - ``rec_`` (98)
+     - 3.036 to 142.716, from the south corner to mid-height
+     - 30
+   * - west
+     - ``rst_n``, ``clk``
+     - 146.604 and 147.804, at mid-height
+     - 25
+   * - west
+     - ``ack_`` (258)
+     - 150.828 to 286.524, from mid-height to the north corner
+     - 11
+   * - south
+     - ``fch_`` (66)
+     - 22.188 to 137.628, under the record banks
+     - 37
+   * - south
+     - ``pay_`` (587)
+     - 140.412 to 224.796, under the staging macros and the framer
+     - 3
+   * - east
+     - ``frm_`` (563)
+     - 3.036 to 110.940, below the completion ring
+     - 4
+   * - east
+     - ``cpl_`` (66)
+     - 127.884 to 290.124, beside the ring
+     - 52
+   * - north
+     - ``apb_``, ``scan_``, ``pclk``, ``presetn`` (117, in 1.3's interleaved
+       order)
+     - 128.892 to 162.300, over the options macro's channel
+     - 6
+
+The floorplan check compares each edge's order with 1.3's final DEF and holds
+every pin's layer, shape, inset, track and spacing; a planted swap of two
+neighbouring ACK pins fails it, so a trial fails before the sign-off
+command's ``pin_order`` item does.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is 1.x's over the new outline: M1 and M2 followpins, M5 and M6
+straps at 5.4 um, M7 straps at 10.8 um that carry the block's supply pins,
+and M8 and M9 left to the top. The top's M8 straps cross the M7 straps 40 um
+apart per rail, as the integration notes state, and the feed points follow
+the new die in their own list, ``signoff/rangiora_rtx_compact.feeds.toml``,
+written from the final layout by ``make compact-feeds`` and held to it by
+the feed check. The same power in 13.5% less area raises the power density,
+so static IR drop is measured per rail by the sign-off command:
+in run release_3_0, 1.03% on VDD (7.2 mV) and 1.11% on VSS (7.8 mV) at
+86.79 mW on the sustained workload at TT, 1.31 mW per 1,000 um² of core,
+against 0.80% and 0.91% at 1.12 mW per 1,000 um² in release 1.3, within the
+limit of 2% per rail.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The spare stage of release 1.2 places the clusters on the finished 3.0
+layout with release 2.0's spare settings (design review, case C3): ``pclk``
+spare registers take ungated leaves alone and are checked so, no sink is
+charged against its leaf as added after the tree (ECO 1's tag registers are
+in the netlist from the start), and a register cover cluster may start at
+the nearest leaf with room. The covers are those of the spare check: gates
+40 um, registers 60 um. On the 3.0 layout the stage placed 54 clusters, 51
+with registers, 966 spare cells; the spare check read a gate cover of
+35.37 um and register covers of 46.82 um (``clk``) and 45.95 um (``pclk``),
+with all four ``pclk`` spare registers on ungated leaves (run
+release_3_0).
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Release 3.0 runs the stage scripts of 1.x with ``flow/settings_compact.tcl``
+sourced after the 1.x settings; 2.0's ``flow/settings_fast.tcl`` and
+``grade/fast.patch`` stay as they are (design review, case C5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reason
+     - Run
+   * - Core from 65% utilization (target 65%), height to width 1.28, die
+       goal 68,800 um²
+     - the compact outline, with room between the stacked macros
+     - compact_trial_1
+   * - East strip 10 um
+     - the options macro's pin channel on the narrower core
+     - compact_trial_1
+   * - Pins in 1.3's order on the stretches of section Pins
+     - case C1
+     - compact_trial_1
+   * - Cells between the record banks and the table pairs at most 40%
+       dense in global placement
+     - the gap carries the wires between the west and the east over the
+       banks' top edge; global routing overflowed there on 5 gcell edges
+     - compact_2, compact_trial_2
+   * - Each synchronizer's first stage placed at its second stage after
+       global placement, with the buffers and inverters between them
+     - the placer put the first stages by their sources in the other
+       clock, up to 236 um from the second stage, and left one
+       ``pclk`` register where no ungated leaf could give it a spare
+       register
+     - compact_1
+   * - SLVT port buffers, a 10 ps setup margin for the routed timing ECO,
+       two ECO rounds
+     - the payload inputs met setup by 0.8 ps on the finished layout; the
+       RVT port buffer was 47 ps of the path
+     - compact_1, compact_trial_3
+   * - Spare settings of release 2.0
+     - case C3
+     - release_3_0
+
+Build and sign-off of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-layout`` takes ECO 2's patched copy and its netlist (``make
+eco2-synth``), writes the floorplan with 1.3's final DEF as the pin order,
+and runs the 1.x stages, the spare stage and the finishing steps under
+``build/compact``. ``make signoff`` builds 1.0 to 1.3 and 2.0 first and
+holds their final DEFs to their released sums (``make releases-md5``),
+because 3.0's frozen check starts from the 1.3 layout and 3.0 is built with
+files that 2.0 reads too (case C5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make compact-trial``, ``make compact-congestion``
+     - a floorplan trial through placement, the tree and its repair and
+       global routing, with the worst path of each class after the tree,
+       and the open tool's congestion map
+   * - ``make compact-layout``
+     - the finished layout and views under ``build/compact/spares``
+   * - ``make compact-checks``, ``make compact-cases``, ``make
+       compact-equivalence``
+     - the project's own checks, the floorplan and spare checks among them,
+       their planted cases, and the proof of the final netlist against
+       ECO 2's RTL
+   * - ``make compact-lef-compare``, ``make compact-lef-compare-case``
+     - the abstract against 1.3's: pin names, directions, layers, sizes and
+       the order along each edge equal, outline and pin places listed; and
+       the same with two pins swapped, which must fail
+   * - ``make signoff``
+     - all of the above, then the sign-off run of release 3.0
+   * - ``make signoff-2.0``, ``make signoff-1.3`` to ``make signoff-1.0``
+     - the sign-off of the earlier releases on their own layouts
+
+The configuration ``signoff/rangiora_rtx_compact.toml`` includes the locked
+limits of 3.0 and the feed points of the new die. Its frozen start is
+release 1.3's final DEF, and it keeps the ports and the pin order, so the
+sign-off command itself judges that 3.0 keeps 1.3's ports and the order of
+the pins along every edge. The die, the core, the pin places, the placement
+and the clock tree are new and are not kept. CI runs its lock and design
+checks (``make signoff-compact-lock``), its floorplan check with the planted
+faults and its early checks (``make ci-compact``).

@@ -11,11 +11,12 @@ Area is the design area that the layout reports, macros included.
 ``signoff.csv`` holds the main figures of the latest whole sign-off run of
 each configuration, ``rangiora_rtx`` for release 1.0, ``rangiora_rtx_eco1``
 for release 1.1, ``rangiora_rtx_spares`` for release 1.2,
-``rangiora_rtx_eco2`` for release 1.3 and ``rangiora_rtx_fast`` for release
-2.0. It is written by the sign-off command
-under ``make signoff SIGNOFF_FLAGS=--record`` (``make signoff-1.2``, ``make
-signoff-1.1`` and ``make signoff-1.0`` for the earlier releases), and later
-runs compare their figures with it.
+``rangiora_rtx_eco2`` for release 1.3, ``rangiora_rtx_fast`` for release
+2.0 and ``rangiora_rtx_compact`` for release 3.0. It is written by the
+sign-off command under ``make signoff SIGNOFF_FLAGS=--record`` (``make
+signoff-2.0``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+signoff-1.0`` for the earlier releases), and later runs compare their
+figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +186,61 @@ runs compare their figures with it.
      - 45,563
    * - `release_2_0 <release_2_0.rst>`_
      - release 2.0 (582f7fa) from a clean checkout, recording run SIGNOFF
-       PASS; release run not recorded to its verdict
+       PASS; on a second clean build, the release run, make signoff and
+       make signoff-1.3 SIGNOFF PASS
      - +16.7
      - 0.0
      - +0.7 (func and shift, FF)
      - 0
-     - 0 (default draw and seeds 4 to 6)
+     - 0 (default draw and seeds 1 to 8)
      - 45,563
+
+   * - `compact_trial_1 <compact_trial_1.rst>`_
+     - release 3.0: the 1.x columns in the compact core of 1.28, to global
+       routing (layout timing at SS after the tree and after global routing)
+     - +8.2
+     - 0.0
+     - +4.2
+     - 0
+     - not run
+     - 46,112 at global route
+   * - `compact_trial_2 <compact_trial_2.rst>`_
+     - the gap between banks and tables at 40% and 30% placement density,
+       after runs compact_1 and compact_2 (40%, layout timing at SS after
+       global routing)
+     - -1.4
+     - not recorded
+     - +5.2
+     - 0 (40%), 3 edges (30%)
+     - not run
+     - not recorded
+   * - `compact_trial_3 <compact_trial_3.rst>`_
+     - SLVT port buffers and a 10 ps ECO margin in two rounds, routed,
+       spares, finished (layout timing at SS)
+     - +41.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - not recorded
+   * - `compact_trial_4 <compact_trial_4.rst>`_
+     - a die width that keeps mirrored pins on tracks (not taken)
+     - not reached
+     - not reached
+     - not reached
+     - 15 edges
+     - not run
+     - not recorded
+
+   * - `release_3_0 <release_3_0.rst>`_
+     - release 3.0 (0041cad) from a clean checkout, recording run SIGNOFF
+       PASS with the lock, frozen and goals judged; release run SIGNOFF PASS, make signoff-1.3 running when recorded
+     - +45.5
+     - 0.0
+     - +9.2 (func and shift, FF)
+     - 0
+     - 0 (default draw and seeds 1 to 8)
+     - 46,141
 
 Records of runs that did not build a layout:
 
