@@ -83,10 +83,10 @@ fetch and 2 cycles per ACK event. They are committed in
 Release runs on a second build
 ------------------------------
 
-The release run of the first session did not reach its verdict, and the
-machine's reset lost that build. The release runs were therefore made again
-on a new clean checkout beside the project's folder (``/work/rel20``, with
-``build`` linked to an empty folder and the bare environment above):
+The first release run did not reach its verdict, and the machine's reset
+lost that build. The release runs were therefore made again on a new clean
+checkout beside the project's folder, with ``build`` linked to an empty
+folder and the bare environment above:
 
 1. ``make signoff`` on commit 89e0c08, whose build inputs equal 582f7fa's
    (``git diff --stat 582f7fa 89e0c08`` names only ``README.rst``,

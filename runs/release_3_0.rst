@@ -11,7 +11,7 @@ same build, and ``make signoff-1.3`` on that build::
 
     signoff run signoff/rangiora_rtx_compact.toml --release -j 6 --out build/signoff_release
 
-The checkout sat beside the project's own folder (``/work/rel30``), so the
+The checkout sat beside the project's own folder, so the
 runs found the locked limits, with ``build`` linked to an empty folder. All
 ran in a bare environment (``env -i`` with only ``PATH``, ``HOME`` as an
 empty folder, ``FLOW_HOME``, ``PDK_ROOT``, ``TMPDIR`` and ``PYTHON_EXE``) on
