@@ -21,7 +21,8 @@ gave SIGNOFF PASS with 29 checks passed, the lock, the frozen ports and pin
 order against 1.3's final DEF and the goals judged, and wrote the recorded
 figures of ``rangiora_rtx_compact``. The release run on that build,
 ``signoff run signoff/rangiora_rtx_compact.toml --release``, gave SIGNOFF
-PASS with 30 checks passed, every recorded figure equal, and ``make signoff-1.3`` on that build was still running when these notes were written.
+PASS with 30 checks passed, every recorded figure equal, and ``make signoff-1.3`` on that build gave SIGNOFF PASS
+with 30 passed.
 The default draw and DRC seeds 1 to 8 are clean on the 3.0 layout.
 
 The limits are those of release 1.3 with the die goal of at most

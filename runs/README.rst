@@ -234,7 +234,7 @@ figures with it.
 
    * - `release_3_0 <release_3_0.rst>`_
      - release 3.0 (0041cad) from a clean checkout, recording run SIGNOFF
-       PASS with the lock, frozen and goals judged; release run SIGNOFF PASS, make signoff-1.3 running when recorded
+       PASS with the lock, frozen and goals judged; release run SIGNOFF PASS, make signoff-1.3 SIGNOFF PASS
      - +45.5
      - 0.0
      - +9.2 (func and shift, FF)
