@@ -106,7 +106,7 @@ bench and placement checks, which this partial run left out.
 
 The own checks on the same layout (``make eco2-checks eco2-cases``) pass,
 with the two listed misses of the spare check and every planted case failed
-as it should. eqcheck proved the routed netlist equal to ECO 2's RTL.
+as it should. The equivalence checker proved the routed netlist equal to ECO 2's RTL.
 
 Used spares
 -----------

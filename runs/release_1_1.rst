@@ -120,7 +120,7 @@ From the same make run, on the ECO's layout and patched copy::
     xcheck-case: the check failed the register without reset, as it should
     reopen-case: the bench failed the planted stale release, as it should
     staging-hold-case: the bench failed the staging SRAM that loses its read data, as it should
-    eqcheck: Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_enable=0, scan_mode=0
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_enable=0, scan_mode=0
     eco1: the LEF abstract equals the one of release 1.0
 
 The other 15 chains have their 1.0 lengths (115 on ``pclk``, 1,340 and

@@ -184,7 +184,7 @@ the make run, with these results:
   planted cases: as in release 1.1. The LEF abstract equals release 1.1's
   byte for byte, and the timing models are pessimistic by at most 4.52 ps
   (SS) and 4.55 ps (FF) at the corners of every table, with no optimism.
-- eqcheck proved the routed 1.2 netlist equivalent to ECO 1's RTL
+- The equivalence checker proved the routed 1.2 netlist equivalent to ECO 1's RTL
   (EQUIVALENT, registers free, scan inputs held at 0).
 - Decap taken by the spares: 515 of 112,776 cells, 2.719 of 495.787 pF
   (estimate), by region as in run spares_trial.

@@ -209,7 +209,7 @@ each passed, and each planted case failed as it should.
    * - Overrun bench cases (``make eco2-bench-cases``)
      - a flag set by a full ring alone fails ``legal_eight``; a bit that an
        APB reset clears fails ``overrun_flag``
-   * - Equivalence with ECO 2's RTL (eqcheck)
+   * - Equivalence with ECO 2's RTL (equivalence checker)
      - EQUIVALENT, registers free, with the three spare registers under
        their synthesized names
    * - Mask list and its planted case

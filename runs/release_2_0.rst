@@ -218,7 +218,7 @@ DRC draws
 
 Beside the default draw of each sign-off run, seeds ran on the 2.0 layout
 (final DEF ``4ba714fc``), one at a time with 4 jobs, beside the sign-off
-runs. Seeds 4 to 6 ran in the first session on the first release build;
+runs. Seeds 4 to 6 ran on the first release build;
 seeds 1, 2, 3, 7 and 8 on the second, with ``signoff run
 signoff/rangiora_rtx_fast.toml --only drc --seed N -j 4``:
 
@@ -317,5 +317,5 @@ Not run or not checked
 
 - DRC beyond the drawn windows; device LVS and antenna rules, for which the
   kit has no decks.
-- The first session's release run, stopped before its verdict with the
+- The first release run, stopped before its verdict with the
   machine's reset; the release runs above replace it.
