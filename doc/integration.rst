@@ -451,6 +451,10 @@ release requests. The bit reads 1 at most four ``pclk`` cycles after the
 completion's ``rec_`` transfer and stays set until a core reset; an APB reset
 leaves it (interface specification, section Completion overrun).
 
+After an APB reset busy reads 0, even while the core still runs a command
+that it had captured. To know that a command has taken effect, write it
+again: its busy lasts until both have run.
+
 Scan
 ----
 

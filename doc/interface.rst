@@ -57,7 +57,9 @@ beats until one with ``pay_first`` set.
 An APB reset clears the APB registers and leaves the core running, with every
 connection and all traffic unchanged. ``apb_pready`` is low while the APB side
 is in reset. A command that the core had already captured completes, and one
-that it had not is lost.
+that it had not is lost. Busy reads 0 after the reset, also while the core
+still runs the captured command, which ends with no acknowledge (see
+`Commands`_).
 
 The register arrays that hold per-connection record and completion state are
 not cleared by a core reset. Opening a connection initializes them.
@@ -161,14 +163,20 @@ Acceptance
 
 The engine has one event slot every second cycle, given by a phase bit that
 toggles in every cycle and is 0 in the first cycle after a core reset. The
-slots are the cycles in which the phase bit is 0. ``ack_ready`` is high only
-in slot cycles, and only when the release queue has room for every event in
-flight and no command takes the slot. A command's slot has priority over an
-ACK event. A timeout replay takes only a slot in which no ACK event is
-transferred, so ``ack_ready`` can be high in a slot that a replay then
-takes. With ``cpl_ready`` high and no commands, an event is accepted
-in every slot, one every two cycles, whether or not the events are on one
-connection. Acceptance never waits on ``fch_ready``.
+slots are the cycles in which the phase bit is 0. ``ack_ready`` is registered,
+so it is low in that first slot and can first be high in the second.
+``rec_ready`` and ``pay_ready`` can first be high in the second cycle after
+the reset. ``ack_ready`` is high only in slot cycles, and only when the
+release queue has room for every event in flight and no command takes the
+slot. A command's slot has priority over an ACK event. A timeout replay takes
+only a slot in which no ACK event is transferred, so ``ack_ready`` can be high
+in a slot that a replay then takes. With ``cpl_ready`` high and no commands,
+an event is accepted in every slot, one every two cycles, whether or not the
+events are on one connection, as long as each event releases at most one
+completion. The release engine puts out fewer than one completion a cycle, so
+a burst of events that release more fills the release queue of 16 requests,
+and ``ack_ready`` then falls in some slots until it drains. Acceptance never
+waits on ``fch_ready``.
 
 An event for a connection that is not open when the event is accepted is
 consumed with no effect.
@@ -248,7 +256,11 @@ the connection's pending-timeout bit. In a slot that no command or ACK event
 takes, the lowest connection with its pending-timeout bit set gets a timeout
 replay: an event with ``ack_timeout`` set, ``A`` equal to the stored ``una``
 and no SACK blocks. The bit is cleared when the replay is accepted, and set
-again if the replay is refused. Open and close clear it.
+again if the replay is refused. A timeout event refused in the slot before an
+accepted replay of its connection sets the bit again, so the connection gets
+one more replay. While the fetch queue is full, the order in which
+connections with their bit set meet room is free, and each keeps its bit
+until a replay of it is accepted. Open and close clear it.
 
 Lookup
 ~~~~~~
@@ -307,7 +319,9 @@ of that group. Such a record is taken, at most one more append can follow
 it, and ``rec_ready`` then stays low until the record is written. That takes
 four cycles, and longer while its group is the connection's head group and
 holds a valid record. Under the credit precondition the wait can last only
-until the engine has processed the ACK that returned the credit.
+until the engine has processed the ACK that returned the credit. A
+group-opening record that waits for its group is dropped when its connection
+is closed or opened again.
 
 A completion goes into the connection's ring of eight. Only a broken credit
 precondition can leave eight completions unreleased when another arrives. That
@@ -561,7 +575,9 @@ The options word of a connection:
    * - 1
      - CRC enabled
    * - 10:2
-     - Marker offset (sequence number modulo 512 of the marker positions)
+     - Marker offset (sequence number modulo 512 of the marker positions).
+       It equals ``pay_seq`` modulo 4 for every FPDU of the connection, as
+       in MPA. Other offsets are not supported.
    * - 20:11
      - Generation
    * - 63:21
@@ -583,16 +599,18 @@ Completion overrun
 connection's ring while the ring holds eight unreleased completions. Only a
 broken credit precondition can cause this, so the bit is never set while the
 precondition holds, including for a completion whose credit a ``cpl_``
-transfer returns in the cycle of its append. The bit stays set until the next
+transfer returns in the cycle of its append. The ring alone counts: a
+completion already released to the ``cpl_`` output (four at most) does not,
+so a completion appended while the ring holds fewer than eight finds room and
+sets no bit. The bit stays set until the next
 core reset. An APB reset alone leaves it.
 
 The flag is kept in the core clock domain and reaches the APB registers
 through two ``pclk`` flip-flops. A ``CMD`` read reads ``overrun`` as 1 when its
 access phase ends at the fourth rising ``pclk`` edge after the ``rec_``
-transfer of the completion that found the ring full, or later. With the
-flag set two ``clk`` cycles after that transfer, the third edge is enough
-when the first edge comes more than two ``clk`` cycles after the transfer. A
-read at the first or second edge still reads 0.
+transfer of the completion that found the ring full, or later. The third
+edge is enough when the first edge comes more than four ``clk`` cycles after
+the transfer. A read at the first or second edge still reads 0.
 
 A core reset clears the flag at once, while the APB side sees the reset two to
 three ``pclk`` cycles later. For one ``pclk`` cycle at the start of a core
@@ -637,10 +655,15 @@ has finished. ``ISN``, ``OPT_LO`` and ``OPT_HI`` are read at the start.
        carry and that ACK events are checked against, which only ``Open``
        sets.
 
-``Open`` and ``Close`` wait for earlier release requests to drain, so busy
-can last as long as ``cpl_ready`` stays low. Busy also stays set while the
-core's acknowledge of an earlier command is still high, which can follow an
-APB reset. When the APB side sees a core reset, a
+``Close`` waits until fewer than three release requests are queued, queues
+its flush and ends, so its completions can leave on ``cpl_`` after busy
+clears. ``Open`` waits until every earlier release request and its own flush
+have drained, so it follows them. Both can keep busy set as long as
+``cpl_ready`` stays low. Busy also stays set while the core's acknowledge of
+an earlier command is still high, which can follow an APB reset. After an APB
+reset busy reads 0, even while the core still runs a command that it had
+captured. To know that a command has taken effect, write it again: its busy
+lasts until both have run. When the APB side sees a core reset, a
 command in progress is aborted: busy clears and aborted sets. Whatever the
 core had done of it, the core reset closes every connection. Aborted clears at
 the next write to ``CMD``.

@@ -100,7 +100,9 @@ A core reset acts alone as follows:
 - Events in the pipeline, the fetch queue, the release queue, the payload
   skid and staging buffer and the completion output are emptied.
 - The phase bit is 0 in the first cycle after the reset, and cycles with the
-  phase bit at 0 are event slots, so that cycle is a slot.
+  phase bit at 0 are event slots, so that cycle is a slot. ``ack_ready`` is
+  low in that first slot and can first be high in the second. ``rec_ready``
+  and ``pay_ready`` can first be high in the second cycle.
 - The framer discards ``pay_`` beats until one with ``pay_first`` set.
 - The per-connection register arrays (record tail, head group, completion
   ring head and count) and the SRAM contents are left as they are. ``Open``
@@ -115,7 +117,8 @@ An APB reset acts alone as follows:
 - The core runs on, with every connection and all traffic unchanged.
 - A command that the core had captured completes. One that it had not
   captured is lost. Busy stays set after the reset while the core still
-  holds the acknowledge of an earlier command.
+  holds the acknowledge of an earlier command, and reads 0 while the core
+  still runs the captured command, which ends with no acknowledge.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -343,10 +346,16 @@ are single port, and then cut-through resumes.
 Commands
 ~~~~~~~~
 
-A command takes one event slot and one append slot in the core. ``Open``
-first closes the connection as ``Close`` does and waits until the release
-queue is empty, so that no release request of the old connection acts on the
-new ring. It then writes the options word, writes the scoreboard word with
+``Options read`` and ``Options write`` take no event slot and no append
+cycle. ``Close`` takes neither, but ``ack_ready`` is low while its flush waits
+to enter the release queue: one cycle with fewer than three requests queued,
+and longer with more. ``Open`` does the same for its close step, then takes
+one event slot for its scoreboard write and one even cycle of the append path
+for the record and ring initialization. From its slot until it ends, an
+append that the core holds waits, with ``rec_ready`` low. ``Open`` first
+closes the connection as ``Close`` does and waits until the release queue is
+empty, so that no release request of the old connection acts on the new
+ring. It then writes the options word, writes the scoreboard word with
 ``una`` at ``ISN`` and the generation, writes the coarse index word with
 every group invalid, clears the record tail, head group and completion ring
 state, and sets the open flag last.
@@ -357,7 +366,11 @@ Backpressure
 An event is accepted only when the release queue has room for a request from
 it and from each event ahead of it in the pipeline. When ``cpl_ready`` stays
 low, the release queue fills and ``ack_ready`` falls. With ``cpl_ready`` high,
-an event is accepted in every slot that no command takes.
+an event is accepted in every slot that no command takes, as long as each
+event releases at most one completion. The release engine puts out fewer
+than one completion a cycle, so a burst of events that release more fills
+the release queue of 16 requests, and ``ack_ready`` then falls in some slots
+until it drains.
 
 Acceptance never waits on ``fch_ready``. When the fetch queue (eight
 requests) has no room for the events in flight, an event still updates the
@@ -761,12 +774,12 @@ Throughput
      - 10 cycles
      - 1 cycle
 
-The ACK rate holds only while ``cpl_ready`` is high and no commands take
-slots. A 64-byte RDMA Write is one FPDU of 84 bytes (2-byte MPA header,
+The ACK rate holds only while ``cpl_ready`` is high, no commands take slots
+and each event releases at most one completion. A 64-byte RDMA Write is one FPDU of 84 bytes (2-byte MPA header,
 14-byte DDP and RDMAP header, 64 bytes of data and the CRC), which with the
 TCP, IP and Ethernet overhead takes 174 bytes on the wire. The testbench run
 test=workload measures the ACK interval and test=latency the ACK-to-fetch
-time. Neither has been run yet.
+time, and the README gives each release's figures.
 
 Static IR drop
 --------------
