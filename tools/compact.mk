@@ -8,8 +8,8 @@ COMPACT_SPARES_ENV = $(COMPACT_ENV) LAYOUT_SDC=$(PNR_SDC) LAYOUT_DIR=$(COMPACT_S
 compact-pins: $(if $(filter $(ECO2)/%,$(COMPACT_PIN_ORDER)),eco2-layout)
 	@test -s $(COMPACT_PIN_ORDER) || { echo "compact: no pin order file $(COMPACT_PIN_ORDER)" >&2; exit 1; }
 
-# Lay out ECO 2's netlist in the compact outline, in its own folder, with the 1.x stages
-compact-place: eco2-synth compact-pins
+# Lay out the netlist of COMPACT_SOURCE, ECO 2's unless named, in the compact outline, in its own folder, with the 1.x stages
+compact-place: $(COMPACT_SYNTH) compact-pins
 	@$(COMPACT_MAKE) place
 
 compact-cts: compact-place
@@ -31,7 +31,7 @@ $(eval $(call layout_eco_stage,compact,$(COMPACT_SPARES_PNR),$(COMPACT_SPARES_EN
 # Finish the layout with the spares and write its views with the 1.x steps
 COMPACT_LAYOUT_MAKE = $(COMPACT_SPARES_MAKE) -o $(COMPACT_SPARES_PNR)/5_3_eco.odb
 
-compact-layout: $(COMPACT_SPARES_PNR)/5_3_eco.odb eco2-synth
+compact-layout: $(COMPACT_SPARES_PNR)/5_3_eco.odb $(COMPACT_SYNTH)
 	@$(COMPACT_LAYOUT_MAKE) final handoff
 
 # Write the feed points of the compact die into the committed list

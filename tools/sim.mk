@@ -138,3 +138,24 @@ overrun-reset-case: $(SIM_DIR)/rtx_tb.f
 	@grep -q 'overrun_seen && !overrun_cleared' $(OVERRUN_RESET_CASE_DIR)/rtx_apb_regs.v || { echo "overrun-reset-case: no overrun bit to plant the fault in" >&2; exit 1; }
 	@sed 's|^$(SIM_ROOT)rtl/rtx_apb_regs.v$$|$(OVERRUN_RESET_CASE_DIR)/rtx_apb_regs.v|' $< > $(OVERRUN_RESET_CASE_DIR)/rtx_tb.f
 	$(call bench_case,overrun-reset-case,$(OVERRUN_RESET_CASE_DIR),$(OVERRUN_RESET_CASE_DIR)/rtx_tb.f,+test=apb_reset +case=overrun_flag,after an APB reset: CMD reads overrun 0,the overrun bit cleared by an APB reset)
+
+# See the CRC and APB reset checks fail on each of the repair's mends taken out again
+# Each case applies one of the sign-off command's planted faults from
+# tests/faults to a copy of the file that it names, in the repair's copy.
+# $(1) target, $(2) fault, $(3) file, $(4) plusargs, $(5) expected failure, $(6) what was planted
+define repair_case
+$(1): $(SIM_DIR)/rtx_tb.f tests/faults/$(2).patch
+	@rm -rf $(SIM_DIR)/$(2)_case && mkdir -p $(SIM_DIR)/$(2)_case/rtl
+	@cp $(SIM_ROOT)rtl/$(3) $(SIM_DIR)/$(2)_case/rtl/
+	@patch -s -p3 -d $(SIM_DIR)/$(2)_case < tests/faults/$(2).patch
+	@! cmp -s $(SIM_ROOT)rtl/$(3) $(SIM_DIR)/$(2)_case/rtl/$(3) || { echo "$(1): the fault was not planted" >&2; exit 1; }
+	@sed 's|^$(SIM_ROOT)rtl/$(3)$$$$|$(SIM_DIR)/$(2)_case/rtl/$(3)|' $$< > $(SIM_DIR)/$(2)_case/rtx_tb.f
+	@grep -q '^$(SIM_DIR)/$(2)_case/rtl/$(3)$$$$' $(SIM_DIR)/$(2)_case/rtx_tb.f || { echo "$(1): the copy is not in the file list" >&2; exit 1; }
+	$$(call bench_case,$(1),$(SIM_DIR)/$(2)_case,$(SIM_DIR)/$(2)_case/rtx_tb.f,$(4),$(5),$(6))
+endef
+
+$(eval $(call repair_case,crc-order-case,crc_byte_order,rtx_framer_output.v,+test=directed,worked FPDU A: framed bytes,the CRC field sent most significant byte first))
+$(eval $(call repair_case,crc-marker-case,crc_markers,rtx_framer_output.v,+test=directed,worked FPDU B: framed bytes,the CRC that leaves out the markers))
+$(eval $(call repair_case,apb-clear-case,apb_reset_clear,rtx_apb_regs.v,+test=apb_reset +case=double_reset,double APB reset.* expected the new word,the command data cleared on the edge that drops the request))
+
+.PHONY: crc-order-case crc-marker-case apb-clear-case
