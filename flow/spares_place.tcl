@@ -247,12 +247,16 @@ if {$added_sink_pattern ne ""} {
 # cannot serve a fix.
 if {![info exists pclk_spares_ungated]} { set pclk_spares_ungated 0 }
 
+# A layout may let each ungated pclk leaf take more spare registers than a clk leaf
+if {![info exists pclk_sinks_per_leaf]} { set pclk_sinks_per_leaf $sinks_per_leaf }
+
 proc leaf_has_room {leaf} {
-  global leaf_added sinks_per_leaf pclk_spares_ungated
+  global leaf_added sinks_per_leaf pclk_sinks_per_leaf pclk_spares_ungated
   lassign $leaf net port gated sinks
   if {$port eq "pclk" && $gated && $pclk_spares_ungated} { return 0 }
+  set limit [expr {$port eq "pclk" ? $pclk_sinks_per_leaf : $sinks_per_leaf}]
   set name [$net getName]
-  expr {![dict exists $leaf_added $name] || [dict get $leaf_added $name] + 2 <= $sinks_per_leaf}
+  expr {![dict exists $leaf_added $name] || [dict get $leaf_added $name] + 2 <= $limit}
 }
 
 proc leaf_for {point {clock ""}} {
