@@ -16,7 +16,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout stages, filled in by the layout's make include
 LAYOUT_STAGES := floorplan place cts route final handoff
 
-.PHONY: fast-sources signoff-1.3 signoff-2.0 signoff-compact-lock signoff-compact-early signoff-fast-lock eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
+.PHONY: eco3-sources eco3-synth signoff-3.0 signoff-eco3-lock eco3-bench-cases fast-sources signoff-1.3 signoff-2.0 signoff-compact-lock signoff-compact-early signoff-fast-lock eco2-bench-cases eco2-sources eco2-synth eco2-lef-compare eco2-masks eco2-masks-case signoff-1.2 signoff-eco2-lock eco1-sources eco1-synth eco1-lef-compare spares-lef-compare spares-table spares-table-check spares-decap spares-routing signoff-1.0 signoff-1.1 signoff-eco1-lock signoff-spares-lock
 .PHONY: all ci feeds feeds-check grade grade-check synth equivalence sim signoff signoff-early signoff-lock $(LAYOUT_STAGES) FORCE
 .DELETE_ON_ERROR:
 
@@ -97,17 +97,36 @@ FAST_SPARES_MAKE = $(FAST_ENV) $(MAKE) --no-print-directory BUILD=$(FAST_SPARES)
 # each edge from 1.3's final DEF, and the spare cells placed on it as in
 # release 1.2, with release 2.0's spare settings.
 COMPACT ?= $(BUILD)/compact
+COMPACT_SOURCE ?= $(ECO2)
+COMPACT_SYNTH ?= eco2-synth
 COMPACT_SETTINGS ?= flow/settings_compact.tcl
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_PIN_ORDER ?= $(ECO2)/final/$(TOP).def
-COMPACT_ENV = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER)
-COMPACT_VARS = SIM_ROOT=$(ECO2)/ RTL_INCLUDE=$(ECO2)/rtl RTL_FILES="$(addprefix $(ECO2)/,$(RTL_FILES))" \
-  SYNTH_DIR=$(ECO2)/synth LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER) \
+COMPACT_PINS ?=
+COMPACT_ENV = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER) $(if $(COMPACT_PINS),LAYOUT_PINS_DEF=$(COMPACT_PINS))
+COMPACT_VARS = SIM_ROOT=$(COMPACT_SOURCE)/ RTL_INCLUDE=$(COMPACT_SOURCE)/rtl RTL_FILES="$(addprefix $(COMPACT_SOURCE)/,$(RTL_FILES))" \
+  SYNTH_DIR=$(COMPACT_SOURCE)/synth LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_PIN_ORDER_DEF=$(COMPACT_PIN_ORDER) \
   FEEDS=signoff/$(TOP)_compact.feeds.toml
 # A trial may name another folder in COMPACT, which the sub-makes must not take for their own
 COMPACT_MAKE = $(COMPACT_ENV) $(MAKE) --no-print-directory BUILD=$(COMPACT) COMPACT=$(COMPACT)/compact $(COMPACT_VARS)
 COMPACT_SPARES = $(COMPACT)/spares
 COMPACT_SPARES_MAKE = $(COMPACT_ENV) $(MAKE) --no-print-directory BUILD=$(COMPACT_SPARES) COMPACT=$(COMPACT_SPARES)/compact $(COMPACT_VARS)
+
+# Release 3.1: the framer CRC and command register repair in release 3.0's outline
+# The repair's sources are ECO 2's copy with eco/eco3.patch applied after
+# both ECO patches. Its layout is a new one, built with release 3.0's stages
+# and settings from the repair's own netlist, so it takes 3.0's die, core,
+# pins and macro places.
+ECO3 := $(BUILD)/eco3
+ECO3_CONFIG := signoff/$(TOP)_eco3.toml
+ECO3_INPUTS := $(ECO2_INPUTS) eco/eco3.patch
+ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3) SIM_ROOT=$(ECO3)/ RTL_INCLUDE=$(ECO3)/rtl \
+  RTL_FILES="$(addprefix $(ECO3)/,$(RTL_FILES))"
+REPAIR := $(BUILD)/repair
+REPAIR_PINS := $(BUILD)/compact/pnr/2_floorplan.def
+REPAIR_PNR_CHECKS = $(filter-out utilization,$(PNR_CHECKS)) outline pin_order pin_places
+REPAIR_MAKE = $(MAKE) --no-print-directory COMPACT=$(REPAIR) COMPACT_SOURCE=$(ECO3) COMPACT_SYNTH=eco3-synth \
+  COMPACT_SETTINGS=flow/settings_repair.tcl COMPACT_PINS=$(REPAIR_PINS) COMPACT_PNR_CHECKS="$(REPAIR_PNR_CHECKS)"
 
 # Tool steps
 # The equivalence include comes after the layout's, which may name a later
@@ -200,6 +219,26 @@ $(ECO2)/design.json: $(ECO2)/inputs.sha256
 	@echo "eco2: patched sources in $(ECO2)"
 
 eco2-sources: $(ECO2)/design.json
+
+$(ECO3)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO3_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco3: inputs changed"; fi
+
+$(ECO3)/design.json: $(ECO3)/inputs.sha256
+	@rm -rf $(ECO3)/rtl $(ECO3)/model $(ECO3)/tb
+	@cp -r rtl model tb $(ECO3)/
+	@patch -s -p1 -d $(ECO3) < eco/eco1.patch
+	@patch -s -p1 -d $(ECO3) < eco/eco2.patch
+	@patch -s -p1 -d $(ECO3) < eco/eco3.patch
+	@jq --arg dir $(ECO3)/ '.files |= map($$dir + .) | .inc |= map($$dir + .) | .model = $$dir + .model | .bench.files |= map($$dir + .) | .bench.inc |= map($$dir + .)' \
+	  design.json > $@
+	@echo "eco3: patched sources in $(ECO3)"
+
+eco3-sources: $(ECO3)/design.json
+
+eco3-synth: $(ECO3)/design.json
+	@$(ECO3_MAKE) $(ECO3)/synth/$(TOP).v
 
 $(FAST)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -342,11 +381,59 @@ signoff-2.0: releases-md5 fast-layout fast-checks fast-cases fast-equivalence fa
 # Its frozen check starts from the 1.3 layout, whose ports and pin order it
 # keeps, and the release sums hold the 1.0 to 2.0 layouts, so all of them
 # are built first.
-signoff: releases-md5 compact-layout compact-checks compact-cases compact-equivalence compact-lef-compare
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+signoff-3.0: releases-md5 compact-layout compact-checks compact-cases compact-equivalence compact-lef-compare
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3.0
+
+# Release 3.1: the repair's layout, its own checks and planted cases
+# The layout takes release 3.0's stages with the repair's netlist, its core
+# fixed at 3.0's and its pins held to the places of 3.0's floorplan, so 3.0's
+# placed layout is built first.
+repair-place: compact-place
+	@$(REPAIR_MAKE) compact-place
+
+repair-trial: compact-place
+	@$(REPAIR_MAKE) compact-trial
+
+repair-congestion: compact-place
+	@$(REPAIR_MAKE) compact-congestion
+
+repair-layout: compact-place
+	@$(REPAIR_MAKE) compact-layout
+
+repair-classes: repair-layout
+	@$(REPAIR_MAKE) compact-classes
+
+repair-picture: repair-layout
+	@$(REPAIR_MAKE) compact-picture
+
+repair-checks: repair-layout
+	@$(REPAIR_MAKE) compact-checks
+
+repair-cases: repair-layout
+	@$(REPAIR_MAKE) compact-cases
+
+# Prove the repair's final netlist equal to its RTL
+repair-equivalence: repair-layout
+	@$(REPAIR_MAKE) compact-equivalence
+
+# Compare the repair's abstract with release 3.0's: the same pins, in place, and the same outline
+repair-lef-compare: compact-layout repair-layout scripts/lef_compare.py
+	@python3 scripts/lef_compare.py --before $(COMPACT_SPARES)/handoff/$(TOP).lef --after $(REPAIR)/spares/handoff/$(TOP).lef
+
+.PHONY: repair-place repair-trial repair-congestion repair-layout repair-classes repair-picture repair-checks repair-cases repair-equivalence repair-lef-compare
+
+# Sign-off of release 3.1, the repair, and the own checks on its layout
+# Its frozen check starts from release 3.0's layout, whose ports, pins, pin
+# order and outline it keeps, and the release sums hold the 1.0 to 3.0
+# layouts, so all of them are built first.
+signoff: releases-md5 repair-layout repair-checks repair-cases repair-equivalence repair-lef-compare eco3-bench-cases
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 signoff-eco2-lock: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2_lock
+
+signoff-eco3-lock: eco3-sources
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco3_lock
 
 signoff-fast-lock: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_fast_lock
@@ -362,6 +449,10 @@ signoff-compact-early: compact-place
 # The bench's overrun checks fail on planted faults of ECO 2's flag
 eco2-bench-cases: eco2-sources
 	@$(ECO2_MAKE) overrun-set-case overrun-reset-case
+
+# The bench's CRC and APB reset checks fail on each of the repair's mends taken out again
+eco3-bench-cases: eco3-sources
+	@$(ECO3_MAKE) crc-order-case crc-marker-case apb-clear-case
 
 # Release 2.0: the grade's bench runs, floorplan checks, abstract and the 1.x layouts
 
@@ -446,25 +537,26 @@ fast-lef-compare-case: eco2-layout scripts/lef_compare.py
 	@grep -q "FAIL pins" $(FAST_LEF_CASE)/moved.log || { echo "fast-lef-compare-case: the comparison failed, but not on the pins" >&2; exit 1; }
 	@echo "fast-lef-compare-case: the comparison failed the moved pin, as it should"
 
-# Hold the final DEFs of releases 1.0 to 2.0 to their released MD5 sums
+# Hold the final DEFs of releases 1.0 to 3.0 to their released MD5 sums
 # The sums and paths stand in one file, read by both targets below. Release
 # 3.0 is built with files that so far only 2.0 read (the pins input, the
-# spare settings), so 2.0's DEF is held too.
+# spare settings), so 2.0's DEF is held too, and release 3.1 with 3.0's
+# stages and settings, so 3.0's is held as well.
 RELEASES_MD5 := signoff/releases.md5
 RELEASES_MD5_FILES = awk '!/^\#/ { print $$2 }' $(CURDIR)/$(RELEASES_MD5)
 RELEASES_MD5_CHECK = cd $(1) && files=$$($(RELEASES_MD5_FILES)) && test -n "$$files" && \
   md5sum $$files && md5sum --strict -c $(CURDIR)/$(RELEASES_MD5)
 
-releases-md5: final eco1-layout spares-layout eco2-layout fast-layout $(RELEASES_MD5)
+releases-md5: final eco1-layout spares-layout eco2-layout fast-layout compact-layout $(RELEASES_MD5)
 	@$(call RELEASES_MD5_CHECK,$(BUILD)) || { echo "releases-md5: FAIL, a released final DEF is missing or changed" >&2; exit 1; }
-	@echo "releases-md5: PASS, the final DEFs of releases 1.0 to 2.0 keep their sums"
+	@echo "releases-md5: PASS, the final DEFs of releases 1.0 to 3.0 keep their sums"
 
-# See the check fail on a copy of 1.3's final DEF, then of 2.0's, with one byte changed
+# See the check fail on a copy of 1.3's final DEF, then of 2.0's and 3.0's, with one byte changed
 # The other releases' DEFs are linked, not copied, to save 400 MB.
 RELEASES_MD5_CASE := $(abspath $(BUILD))/releases_md5_case
-RELEASES_MD5_CASE_FILES := eco2/final/$(TOP).def fast/spares/final/$(TOP).def
+RELEASES_MD5_CASE_FILES := eco2/final/$(TOP).def fast/spares/final/$(TOP).def compact/spares/final/$(TOP).def
 
-releases-md5-case: final eco1-layout spares-layout eco2-layout fast-layout $(RELEASES_MD5)
+releases-md5-case: final eco1-layout spares-layout eco2-layout fast-layout compact-layout $(RELEASES_MD5)
 	@for planted in $(RELEASES_MD5_CASE_FILES); do \
 	  rm -rf $(RELEASES_MD5_CASE); \
 	  for file in $$($(RELEASES_MD5_FILES)); do \
@@ -495,4 +587,4 @@ ci-compact: place
 .PHONY: ci-compact
 
 # Continuous integration
-ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock signoff-fast-lock signoff-compact-lock eco2-bench-cases place pnr-check-case ci-compact equivalence signoff-early
+ci: grade-check xcheck xcheck-case signoff-lock signoff-eco1-lock signoff-spares-lock signoff-eco2-lock signoff-fast-lock signoff-compact-lock signoff-eco3-lock eco2-bench-cases eco3-bench-cases place pnr-check-case ci-compact equivalence signoff-early
