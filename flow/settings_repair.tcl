@@ -26,3 +26,9 @@ set routing_adjustments {M2-M4 0.25 M5 0.15 M6 0.05 M7 0.15}
 # release 3.0's had more, and pclk spare registers take ungated leaves alone,
 # so the second of the register cover's pclk clusters found no leaf with room.
 set pclk_sinks_per_leaf 4
+
+# Longest scan chain with the spare registers: 1,432 flops instead of 1,374
+# The repair's 1,121 more registers give 1,418 or 1,419 flops on each clk
+# chain before the spares, longer than 1.1's longest chain, which bounds the
+# earlier layouts; the spares' two registers a cluster add about seven more.
+set longest_chain 1432

@@ -43,7 +43,7 @@ set flop_cover 60.0
 set plan_slack 7.0
 set leaf_reach 5.0
 set sinks_per_leaf 2
-set longest_chain 1374
+if {![info exists longest_chain]} { set longest_chain 1374 }
 
 proc microns {value} {
   expr {$value / double($::dbu)}
@@ -472,7 +472,8 @@ puts [format "Spare registers lie %.2f um from their leaf's nearest sink at most
 # Stitch each cluster's two registers next to each other into a chain of its clock
 # The link that costs the least wire is taken, with every flop that a chain
 # is longer than the shortest one counted as 4 um, so that the shorter chains
-# fill first. No chain grows beyond 1,374 flops, the longest chain of 1.1.
+# fill first. No chain grows beyond 1,374 flops, the longest chain of 1.1,
+# unless a layout names another length.
 set chains [chain_list $::env(ECO_START_DIR)/scan_chains.txt]
 set successors {}
 for {set number 1} {$number <= $cluster_count} {incr number} {
