@@ -59,6 +59,21 @@ rangiora_rtx_eco2,setup_slack_ns,0.033259
 rangiora_rtx_eco2,synth_cells,72233
 rangiora_rtx_eco2,timed_endpoints,86936
 rangiora_rtx_eco2,wire_length_um,731393
+rangiora_rtx_eco3,bench_ack_interval_cycles,2
+rangiora_rtx_eco3,bench_ack_to_fetch_cycles,9
+rangiora_rtx_eco3,cell_area_um2,17203.3
+rangiora_rtx_eco3,core_area_um2,66325.4
+rangiora_rtx_eco3,die_area_um2,68586.1
+rangiora_rtx_eco3,excepted_endpoints,710
+rangiora_rtx_eco3,exceptions,12
+rangiora_rtx_eco3,hold_slack_ns,0.008973
+rangiora_rtx_eco3,max_delays_ns,1
+rangiora_rtx_eco3,period_ns,1
+rangiora_rtx_eco3,power_mw,86.6385
+rangiora_rtx_eco3,setup_slack_ns,0.025907
+rangiora_rtx_eco3,synth_cells,73988
+rangiora_rtx_eco3,timed_endpoints,91467
+rangiora_rtx_eco3,wire_length_um,934267
 rangiora_rtx_fast,bench_ack_interval_cycles,2
 rangiora_rtx_fast,bench_ack_to_fetch_cycles,9
 rangiora_rtx_fast,cell_area_um2,15458.2
