@@ -439,9 +439,10 @@ To close a connection, write ``CMD`` with operation 2. Its unreleased
 completions leave on ``cpl_`` with status 1, and later events, appends and
 payload for it have no effect.
 
-From release 1.3, read ``ID`` once at start-up: 0x52545802 means that ``CMD``
-bit 2, ``overrun``, exists (releases 1.0 to 1.2 read 0x52545801 and bit 2 as
-0). If busy stays set for longer than the command should take, read ``CMD``
+From release 1.3, read ``ID`` once at start-up: 0x52545802 or 0x52545803
+means that ``CMD`` bit 2, ``overrun``, exists (releases 1.0 to 1.2 read
+0x52545801 and bit 2 as 0), and 0x52545803 that the framer sends the CRC of
+release 3.1 (interface specification, section Framed stream). If busy stays set for longer than the command should take, read ``CMD``
 again. ``overrun`` set means that the transmit pipeline broke its completion
 credit and a completion waits for room in its ring, so the ``Close`` that
 waits for it ends only with a release queued before it or a core reset: log a
@@ -926,6 +927,65 @@ Spare cells, and listed in ``build/compact/spares/pnr/spares_clusters.txt``:
 54 clusters, 51 with registers, 966 spare cells, gate cover 35.37 um and
 register cover 46.82 um (``clk``) and 45.95 um (``pclk``), with all four
 ``pclk`` spare registers on ungated leaves.
+
+Release 3.1 in the compact slot
+-------------------------------
+
+Release 3.1 is release 3.0's block with the framer's CRC32c and the command
+registers repaired (specification, section Release 3.1). It takes 3.0's slot
+unchanged: the die, core, origin, pin places, supply straps and feed points
+of section Release 3.0 in the compact slot hold for it, and the sign-off
+command's frozen check holds its ports, pins, pin order and outline to 3.0's.
+What changes in the chip:
+
+- The far end of ``frm_`` sees the CRC field least significant byte first,
+  over the framed bytes markers included, as MPA peers expect. A receiver
+  that was built to the CRC of releases 1.0 to 3.0 must be changed.
+- ``frm_`` carries each beat two cycles later after its ``pay_`` beat. The
+  rate is unchanged, and no rule of the interface specification bounds the
+  delay.
+- ``ID`` reads 0x52545803. Software that reads ``ID`` at start-up can tell
+  3.1 from the earlier releases; the steps of section Software hold
+  unchanged.
+- The scan chains are stitched anew, with 1,422 to 1,428 flops on the
+  ``clk`` chains and 123 on the ``pclk`` chain, so a test program needs
+  3.1's chain list, ``build/repair/spares/pnr/scan_chains.txt``, and 1,428
+  shift cycles for the longest chain, against 1,351 for 3.0.
+- The spare clusters are placed anew and listed in
+  ``build/repair/spares/pnr/spares_clusters.txt``: 58 clusters, 52 with
+  registers, 1,032 spare cells, gate cover 35.21 um and register cover
+  50.17 um (``clk``) and 49.90 um (``pclk``), with all six ``pclk`` spare
+  registers on ungated leaves.
+
+Figures of the 3.1 layout (run release_3_1) against 3.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (release_3_0)
+     - Release 3.1 (release_3_1)
+   * - Power, TT, and of it in the SRAM macros
+     - 86.79 mW, 68.04 mW
+     - 86.64 mW, 68.06 mW
+   * - Static IR drop, VDD and VSS
+     - 1.03%, 1.11%
+     - 0.99%, 1.00%
+   * - ``clk`` insertion and skew, SS
+     - 308.9 ps, 49.6 ps
+     - 292.6 ps, 46.7 ps
+   * - ``clk`` insertion and skew, FF
+     - 195.2 ps, 31.6 ps
+     - 179.3 ps, 28.7 ps
+   * - ``pclk`` insertion and skew, SS
+     - 134.4 ps, 5.7 ps
+     - 124.5 ps, 7.3 ps
+
+``make repair-layout`` writes the hand-off views of 3.1 under
+``build/repair/spares/handoff/`` with the file names and contents of section
+Hand-off views, and ``make repair-checks`` compares them with the layout and
+with each other. ``make repair-lef-compare`` finds the abstract's outline,
+pins and supplies equal to 3.0's.
 
 Changes from release 1.3
 ------------------------

@@ -8,16 +8,24 @@ that payload again as an MPA FPDU and holds back send completions until the
 cumulative ACK covers them. This document gives what you see at the ports and
 registers, with enough detail to build a checker from it.
 
-Release 2.0, the 1.125 GHz grade, has the same ports, registers, cycles and
-behaviour as release 1.3, and ``ID`` reads 0x52545802, so this specification
-holds for it as written. Its ``clk`` runs at 1.125 GHz (888 ps) in place of
-1.0 GHz.
+This specification gives release 3.1, which ``ID`` reads as 0x52545803. It
+repairs three faults of the earlier releases, whose differences are noted
+where they apply (sections Clocks and resets and Framed stream):
 
-Release 3.0, the compact outline, is release 1.3's block at 1.0 GHz in a
-smaller die, with the same ports, registers, cycles and behaviour, and ``ID``
-reads 0x52545802, so this specification holds for it as written. Only its
-outline and the places of its pins along each edge are new, which the
-integration notes give.
+- Releases 1.0 to 3.0 send the CRC field most significant byte first.
+- Releases 1.0 to 3.0 compute the CRC over the unmarked FPDU, so it leaves
+  out the markers.
+- In releases 1.0 to 3.0 an APB reset clears ``ISN`` and the options word on
+  the edge that drops a command request, so a command that the core captures
+  just after that edge runs with both at 0.
+
+Releases 1.3, 2.0 and 3.0 have the same ports, registers and cycles as
+release 3.1 otherwise, and ``ID`` reads 0x52545802 in each. Release 2.0, the
+1.125 GHz grade, runs ``clk`` at 1.125 GHz (888 ps) in place of 1.0 GHz.
+Releases 3.0 and 3.1 sit in the compact outline, whose die and pin places the
+integration notes give. Release 3.1's framer takes two cycles more from
+``pay_`` to ``frm_`` than release 3.0's, which this specification does not
+bound.
 
 Clocks and resets
 -----------------
@@ -57,7 +65,11 @@ beats until one with ``pay_first`` set.
 An APB reset clears the APB registers and leaves the core running, with every
 connection and all traffic unchanged. ``apb_pready`` is low while the APB side
 is in reset. A command that the core had already captured completes, and one
-that it had not is lost. Busy reads 0 after the reset, also while the core
+that it had not is lost. ``ISN``, ``OPT_LO`` and ``OPT_HI`` clear at the
+first ``pclk`` edge of the reset at which no command request is pending, one
+edge after the reset drops the request, so that a command that the core
+captures as the reset starts runs with the values written for it. Releases
+1.0 to 3.0 clear them on the edge that drops the request. Busy reads 0 after the reset, also while the core
 still runs the captured command, which ends with no acknowledge (see
 `Commands`_).
 
@@ -473,9 +485,14 @@ payload order, each starting a new beat.
    significant first, then the ULPDU, then ``(4 - (2 + pay_len) mod 4) mod 4``
    zero pad bytes, then the four CRC bytes.
 #. The CRC is CRC32c (reflected polynomial 0x82F63B78, initial value
-   0xFFFFFFFF, final XOR 0xFFFFFFFF) over the length, the ULPDU and the pad.
-   Its 32-bit value is sent most significant byte first. With CRC disabled
-   in the options word, the four bytes are zero.
+   0xFFFFFFFF, final XOR 0xFFFFFFFF), as in MPA (RFC 5044) and iSCSI
+   (RFC 3720), over every framed byte of the FPDU ahead of the first CRC
+   byte, markers included (step 3). Its 32-bit value is sent least
+   significant byte first, bits 7:0 first: the CRC of 32 zero bytes,
+   0x8A9136AA, goes out as aa 36 91 8a. With CRC disabled in the options
+   word, the four bytes are zero. Releases 1.0 to 3.0 compute it over the
+   length, the ULPDU and the pad alone and send it most significant byte
+   first.
 #. With markers enabled, the framed FPDU occupies sequence numbers from
    ``pay_seq`` on. Every position ``p`` in it with ``p mod 512`` equal to the
    marker offset holds a 4-byte marker, two zero bytes followed by
@@ -544,7 +561,8 @@ registers. Unused bits read as zero.
    * - 0x000
      - ``ID``
      - read
-     - 0x52545802 in release 1.3, 0x52545801 in releases 1.0 to 1.2
+     - 0x52545803 in release 3.1, 0x52545802 in releases 1.3 to 3.0,
+       0x52545801 in releases 1.0 to 1.2
    * - 0x004
      - ``CMD``
      - read, write

@@ -1,6 +1,175 @@
 Rangiora-RTX release notes
 ==========================
 
+Release 3.1
+-----------
+
+Release 3.1 of ``rangiora_rtx`` is commit ea9098d. It is release 3.0's
+block with three faults repaired (specification, section Release 3.1: framer
+CRC and command register repair), laid out once at 1.0 GHz in 3.0's outline
+and slot. The framer's CRC32c covers the framed bytes ahead of the CRC field,
+markers included, and is sent least significant byte first, as MPA and the
+iSCSI CRC32c ask; an APB reset clears ``ISN`` and the options word only once
+the command request is low; ``ID`` reads 0x52545803. Releases 1.0 to 3.0
+keep their layouts and slots, and ``make signoff-3.0`` to ``make
+signoff-1.0`` build them as released; each of them carries the three faults.
+
+The release was signed off by run release_3_1. ``make signoff
+SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit and
+gave SIGNOFF PASS with 30 checks passed, the lock, the frozen ports, pins, pin order and outline against 3.0, the goals and the three planted faults judged (run release_3_1), and wrote the recorded figures of ``rangiora_rtx_eco3``.
+The default DRC draw is clean on the 3.1 layout; no other draw was run.
+
+The limits are those of release 3.0 (``signoff/rangiora_rtx_eco3.limits.toml``).
+
+Worst slack of run release_3_1, in ps, against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 3.1
+     - Hold, 3.1
+     - Setup, 3.0
+     - Hold, 3.0
+   * - func
+     - SS
+     - +25.9
+     - +28.2
+     - +45.5
+     - +28.7
+   * - func
+     - TT
+     - +165.9
+     - +15.4
+     - +168.6
+     - +15.8
+   * - func
+     - FF
+     - +216.9
+     - +9.0
+     - +223.3
+     - +9.2
+   * - shift
+     - SS
+     - +731.7
+     - +28.2
+     - +760.3
+     - +28.7
+   * - shift
+     - TT
+     - +825.3
+     - +15.4
+     - +848.5
+     - +15.8
+   * - shift
+     - FF
+     - +873.4
+     - +9.0
+     - +889.1
+     - +9.2
+
+Against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (release_3_0)
+     - Release 3.1 (release_3_1)
+   * - Die area, utilization at the floorplan and of the finished layout
+     - 68,586 um², 65.03%, 70.01%
+     - 68,586 um², 65.71%, 71.24%
+   * - Instances after synthesis, placed cells besides fill and taps
+     - 72,233, 114,385
+     - 73,988, 122,334
+   * - ``clk`` skew and insertion at SS (own check)
+     - 49.6 ps, 308.9 ps
+     - 46.7 ps, 292.6 ps
+   * - SLVT share
+     - 7.10%
+     - 10.16%
+   * - Static IR drop, VDD and VSS
+     - 1.03%, 1.11%
+     - 0.99%, 1.00%
+   * - Power on the sustained workload, TT
+     - 86.79 mW
+     - 86.64 mW
+   * - ACK interval, ACK to fetch (test=workload, test=latency)
+     - 2.000 cycles, 9 cycles
+     - 2.000 cycles, 9 cycles
+   * - Coverage, lines and branches
+     - 99.47%, 97.55%
+     - 99.48%, 97.31%
+   * - Mutants, all and control logic
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Largest timing model pessimism, SS and FF
+     - 4.05 ps, 4.09 ps
+     - 2.25 ps, 2.34 ps
+   * - Spare cells, gate cover, register cover ``clk`` and ``pclk``
+     - 966; 35.37, 46.82 and 45.95 um
+     - 1,032; 35.21, 50.17 and 49.90 um
+   * - Longest scan chain
+     - 1,351 flops
+     - 1,428 flops
+   * - DRC
+     - clean on 144 of 720 windows in each of 9 draws
+     - pass on the default draw, 144 of 720 windows
+
+Changes from release 3.0:
+
+- ``eco/eco3.patch`` on ECO 2's copy: the framer's CRC engine takes the
+  framed beats in two stages after the marker window (``rtx_framer_output``,
+  ``rtx_crc32c``), the unmarked block feeds no CRC engine (``rtx_framer``,
+  ``rtx_framer_mpa``), and the APB registers keep the command data through
+  an APB reset's first edge (``rtx_apb_regs``). ``frm_`` carries each beat
+  two cycles later than in 3.0, at the same rate.
+- The model and the testbench, in the same patch: the CRC of the framed
+  bytes, least significant byte first; the two worked FPDUs byte for byte;
+  an independent CRC32c of every CRC field in every run; marker cases around
+  the CRC field in test=framer; the double APB reset at 40 offsets in
+  test=apb_reset; and a command cut by an APB reset no longer counted as
+  running, which had turned the free-slot check off in test=apb_reset.
+- The layout is new, with release 3.0's stages and ``flow/settings_repair.tcl``
+  (3.0's core and pins, M6 at 5% in hand, four spare registers on each
+  ungated ``pclk`` leaf, chains of up to 1,432 flops). 3.0's final DEF
+  (``7198d8a5``) joins the release sums.
+- ``make signoff`` signs off release 3.1 on ``signoff/rangiora_rtx_eco3.toml``,
+  with three planted faults, and ``make signoff-3.0`` release 3.0. CI runs
+  the lock, design and bench checks of 3.1's configuration and ``make
+  eco3-bench-cases``.
+
+The hand-off views are built from the 3.1 layout by ``make repair-layout``
+under ``build/repair/spares/handoff/`` and checked by ``make repair-checks``.
+
+The open items of release 3.0 carry over, and release 3.1 adds these:
+
+- A marker offset other than ``pay_seq`` modulo 4 is not supported. The
+  framer still frames it as before and covers every framed byte ahead of the
+  CRC field's first byte, so a marker inside the field is not covered.
+- The framer's latency from ``pay_`` to ``frm_`` grew by two cycles; no
+  limit or rule bounds it, and no test measures it.
+- The layout closed global routing only with 5% of M6 kept in hand instead
+  of 15% (run repair_trial); a later change to the netlist or the settings may overflow again at a macro edge.
+- Setup at SS has +25.9 ps against +45.5 ps in 3.0.
+- The longest scan chain is 77 flops longer than 3.0's (1,428 against 1,351).
+- The independent CRC check places markers by the same rule as the model,
+  so a misreading shared by both would pass it; only the worked FPDUs and
+  the model's literal cases pin the placement down. The double APB reset
+  fault was seen at 2 of the 40 offsets only, so a shifted window would need
+  the sweep moved.
+- The sign-off run of test=sameconn frames with CRC off.
+- The sign-off command's RTL check rests 852 of 66,412 compare points on
+  random cycles, most of them the framer's output bits behind the new CRC
+  stages (255 of 63,046 in 3.0), as its report notes.
+- The testbench's runs take 41 s in all, over the 40 s past which the
+  sign-off command's gate-level and mutant checks slow down; the double APB
+  reset sweep added about 3 s.
+- The mutant check leaves one survivor of 30, in the staging buffer's count
+  compare, as in 3.0.
+- No spare cell of release 3.1 is used or tested.
+
 Release 3.0
 -----------
 

@@ -336,6 +336,9 @@ the CRC through a 512-bit byte shifter. The CRC32c is computed 64 bytes a
 cycle. Its data XOR tree is pipelined, and only the 32-bit state is in the
 loop. The framer takes one beat a cycle, except in a cycle in which it
 inserts bytes, and ``pay_ready`` follows it through a two-beat register skid.
+Releases 1.0 to 3.0 compute the CRC over the unmarked blocks ahead of the
+marker stage; release 3.1 computes it over the framed beats after it
+(section Release 3.1).
 
 The staging buffer holds 64 beats as two 256-bit halves in the two 64x256
 macros, and the beat sideband in a register array beside them. It takes
@@ -2264,8 +2267,9 @@ files that 2.0 reads too (case C5).
      - the abstract against 1.3's: pin names, directions, layers, sizes and
        the order along each edge equal, outline and pin places listed; and
        the same with two pins swapped, which must fail
-   * - ``make signoff``
-     - all of the above, then the sign-off run of release 3.0
+   * - ``make signoff-3.0``
+     - all of the above, then the sign-off run of release 3.0 (``make
+       signoff`` until release 3.1)
    * - ``make signoff-2.0``, ``make signoff-1.3`` to ``make signoff-1.0``
      - the sign-off of the earlier releases on their own layouts
 
@@ -2277,3 +2281,162 @@ the pins along every edge. The die, the core, the pin places, the placement
 and the clock tree are new and are not kept. CI runs its lock and design
 checks (``make signoff-compact-lock``), its floorplan check with the planted
 faults and its early checks (``make ci-compact``).
+
+Release 3.1: framer CRC and command register repair
+---------------------------------------------------
+
+Release 3.1 repairs three faults that releases 1.0 to 3.0 carry, and is laid
+out once at 1.0 GHz in release 3.0's outline, so it takes 3.0's slot. Two
+are faults of the resend framer against MPA (RFC 5044), which uses the
+CRC32c of iSCSI (RFC 3720). The CRC field went out most significant byte
+first, while the standard sends it least significant byte first, and the CRC
+was computed over the unmarked FPDU, while the standard covers the FPDU as
+it is sent, markers included. A peer drops every resend with CRC on, so
+recovery on such a connection cannot complete. The third fault breaks the
+rule that an APB reset loses a command or lets it complete: a second APB
+reset could run a waiting command with cleared data. ``ID`` reads
+0x52545803. The interface specification gives the rules as they are now and
+notes the behaviour of the earlier releases.
+
+RTL change
+~~~~~~~~~~
+
+``eco/eco3.patch`` applies to ECO 2's copy and changes these modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``rtx_framer_output``
+     - opens the marker gap one stage after the window, on the words of the
+       FPDU with the CRC slot still zero, and gives each byte lane a flag
+       when a CRC byte lands in it; clears, for the CRC, the word that
+       starts the CRC field and every word after it; carries the beat through
+       two stages while the CRC is folded and rewound; fills the CRC lanes in
+       the second stage, bits 7:0 in the lane of the first CRC byte
+   * - ``rtx_crc32c``
+     - folds the framed beats of an FPDU up to the one in which its CRC field
+       starts, 64 bytes a cycle with only the 32-bit state in the loop, then
+       undoes the 1 to 16 zero words from the field to the end of that beat:
+       up to three words with the fold and up to twelve in the next stage
+   * - ``rtx_framer``, ``rtx_framer_mpa``
+     - the unmarked block no longer feeds a CRC engine
+   * - ``rtx_apb_regs``
+     - the clock gates of ``ISN``, ``OPT_LO`` and ``OPT_HI`` open in an APB
+       reset only while no command request is pending; ``ID`` 0x52545803
+
+The markers are placed after the unmarked block, and each one moves every
+later byte by four, so the CRC of the unmarked FPDU cannot be corrected by a
+term of its own. The engine therefore takes the framed beats. The CRC field
+still starts on a word boundary from the FPDU's first byte, since the
+unmarked FPDU before the field is a whole number of words and every marker
+is one word, so the rewind stays in words for every marker offset. A marker
+that falls inside the CRC field, which only an offset other than ``pay_seq``
+modulo 4 gives, comes after the field's first byte and is not covered. The
+framer's output register takes each beat two cycles later than in 3.0, and
+it still takes one beat a cycle.
+
+The command data crosses into ``clk`` without synchronizers because it is
+held from the request until the acknowledge. An APB reset drops the request
+at its first ``pclk`` edge, while the core's synchronized request stays high
+for two to three ``clk`` cycles more, and a command that ends in that window
+captures the data again. The data now clears at the next ``pclk`` edge, 10 ns
+later, so whatever the core captures is the data written for the request.
+The reset pin's rule of at least 40 ns gives four edges.
+
+Testbench and model
+~~~~~~~~~~~~~~~~~~~
+
+The model frames the CRC as the interface specification gives it, and checks
+itself against the CRC of the four 32-byte vectors of RFC 3720, appendix B.4,
+and against the two worked FPDUs below. The testbench adds:
+
+- test=directed: the two FPDUs byte for byte against their literal bytes,
+  after the same APB writes, record, ACK event and payload: connection 151,
+  ISN 0x20000000, CRC on and markers off, 13 bytes, which give
+  ``00 0d 00 01 ... 0c 00 73 a1 8b 10``; and connection 150, ISN 0x10000000,
+  markers at offset 8 and CRC on, 17 bytes, which give ``00 11 00 01 02 03
+  04 05 00 00 00 08 06 ... 10 00 8f 3a e0 6c``.
+- Every run: each framed FPDU with CRC on has its CRC field, read least
+  significant byte first, compared with a bit-serial CRC32c of the bytes
+  received before it, written in the testbench apart from the model's.
+- test=framer: FPDUs whose marker falls at the first byte, just before the
+  CRC field, inside it and just after it; the run fails if none of these
+  fields was checked.
+- test=apb_reset: the double APB reset of connections X and Y at 40 offsets
+  of the release queue's drain, 1 ns apart around the edge at which the
+  registers clear; Y must keep its old options word or get the new one, and
+  the sweep must see both.
+
+With the repair taken out again (``make eco3-bench-cases``, and the sign-off
+command's planted faults in ``tests/faults``), test=directed fails on each of
+the two FPDUs and test=apb_reset on the double reset.
+
+Layout
+~~~~~~
+
+``flow/settings_repair.tcl`` takes release 3.0's settings and fixes the core
+at 3.0's, 227.664 x 291.330 um, because sized from 65% the repair's 73,988
+instances would have needed a die of 69,315 um². The pins are written in
+1.3's order as in 3.0, and the floorplan check holds them to the places of
+3.0's floorplan. Utilization at the floorplan is 65.71%. Two settings
+differ from 3.0's, each from the trial that asked for it (runs
+repair_trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reason
+   * - M6 keeps 5% of its routing capacity in hand for the detailed router
+       instead of 15%
+     - global routing left 6 gcell edges over capacity at the completion
+       ring's west edge, and 4 at record bank 0's once the ring's channel
+       was thinned; M6 is the only horizontal layer over the macros
+   * - each ungated ``pclk`` leaf takes four spare registers instead of two
+     - the repair's ``pclk`` tree has two ungated leaves, and the register
+       cover's second ``pclk`` cluster found no leaf with room
+
+Build and sign-off of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make repair-layout`` takes the repair's patched copy and its netlist
+(``make eco3-synth``) and runs release 3.0's stages and spare stage with
+``flow/settings_repair.tcl`` under ``build/repair``. ``make signoff`` builds
+1.0 to 3.0 first and holds their final DEFs to their released sums, because
+3.1's frozen check starts from the 3.0 layout and 3.1 is built with 3.0's
+stages and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make repair-trial``, ``make repair-congestion``
+     - a trial through placement, the tree and its repair and global
+       routing, and the congestion map
+   * - ``make repair-layout``
+     - the finished layout and views under ``build/repair/spares``
+   * - ``make repair-checks``, ``make repair-cases``, ``make
+       repair-equivalence``
+     - the project's own checks and their planted cases on the repair's
+       layout, and the proof of its final netlist against the repair's RTL
+   * - ``make repair-lef-compare``
+     - the abstract against 3.0's: pin names, directions, layers, shapes and
+       places, and the outline, equal
+   * - ``make eco3-bench-cases``
+     - the testbench run on each of the repair's mends taken out again,
+       which must fail
+   * - ``make signoff``
+     - all of the above, then the sign-off run of release 3.1
+   * - ``make signoff-3.0`` to ``make signoff-1.0``
+     - the sign-off of the earlier releases on their own layouts
+
+The configuration ``signoff/rangiora_rtx_eco3.toml`` includes the locked
+limits of 3.1, which are 3.0's, and 3.0's feed points. Its frozen start is
+release 3.0's final DEF, and it keeps the ports, the pins, the pin order and
+the outline, so the sign-off command itself judges that 3.1 keeps 3.0's
+slot. Its three planted faults take each mend out again in a copy of the
+build and must fail the testbench. CI runs its lock, design and bench checks
+(``make signoff-eco3-lock``) and ``make eco3-bench-cases``.

@@ -12,9 +12,9 @@ Area is the design area that the layout reports, macros included.
 each configuration, ``rangiora_rtx`` for release 1.0, ``rangiora_rtx_eco1``
 for release 1.1, ``rangiora_rtx_spares`` for release 1.2,
 ``rangiora_rtx_eco2`` for release 1.3, ``rangiora_rtx_fast`` for release
-2.0 and ``rangiora_rtx_compact`` for release 3.0. It is written by the
-sign-off command under ``make signoff SIGNOFF_FLAGS=--record`` (``make
-signoff-2.0``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+2.0, ``rangiora_rtx_compact`` for release 3.0 and ``rangiora_rtx_eco3`` for
+release 3.1. It is written by the sign-off command under ``make signoff
+SIGNOFF_FLAGS=--record`` (``make signoff-3.0``, ``make signoff-2.0``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
 signoff-1.0`` for the earlier releases), and later runs compare their
 figures with it.
 
@@ -241,6 +241,26 @@ figures with it.
      - 0
      - 0 (default draw and seeds 1 to 8)
      - 46,141
+
+   * - `repair_trial <repair_trial.rst>`_
+     - global route, the repair's netlist in release 3.0's outline, trials 1
+       to 4; M6 keeps 5% in hand (trial 4 taken)
+     - +20.5
+     - 0.0
+     - +5.2
+     - 0 (trial 4; 6 and 4 edges in trials 1 and 2)
+     - not run
+     - not recorded
+
+   * - `release_3_1 <release_3_1.rst>`_
+     - release 3.1 (ea9098d) from a clean checkout, recording run SIGNOFF
+       PASS with the lock, frozen, goals and planted faults judged
+     - +25.9
+     - 0.0
+     - +9.0 (func and shift, FF)
+     - 0
+     - 0 (default draw)
+     - 46,957
 
 Records of runs that did not build a layout:
 
